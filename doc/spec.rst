@@ -33,9 +33,12 @@ Band placer               band_placer       u_band_placer        Band addresses,
 ========================  ================  ===================  =====================================================
 
 Wrappers hold every kit cell that the RTL names: ``sram_512x32`` (the SRAM),
-``clock_gate`` (sky130_fd_sc_hd__sdlclkp) and ``reset_sync``. The parameter
+``clock_gate`` (sky130_fd_sc_hd__sdlclkp), and ``reset_sync`` keeps the
+reset synchronizer in one place. The parameter
 LANES sets the lane count (3 to 5). It is 4, which gives 320 Mpixel/s peak and
-eight SRAMs (four statistics memories and four banks).
+eight SRAMs (four statistics memories and four banks). With five lanes the 32
+tile slots allow one set of four slots per lane, as described under Tile
+buffer.
 
 Packets
 -------
@@ -98,7 +101,8 @@ Bits       Field
 =========  ===========================================================
 7:0        tag of the request
 11:8       LANES
-31:16      groups accepted before the request since reset, modulo 2^16
+31:16      group starts accepted (not discarded) since reset and before the
+           request, modulo 2^16
 63:32,     zero
 15:12
 =========  ===========================================================
@@ -117,7 +121,9 @@ Bits       Field   Meaning
 
 A group is four tiles side by side in one tile row: tile i sits at band
 column tx + i, row ty. A group is open from its group start until its 32nd
-chunk is accepted. The controller keeps at most one group open per lane.
+chunk is accepted. The controller keeps at most one group open per lane. A
+group start for a lane whose previous group is closed is legal, and may wait
+with ``in_ready`` low until the lane can take it.
 
 Chunk
 ~~~~~
@@ -265,7 +271,8 @@ words. Word g of row r (pixels 4g to 4g+3, pixel 4g in bits 7:0) lies in bank
 (g + r) mod 4 at address 16 s + r. One read of all four banks at one column
 group g returns rows 4R to 4R+3 of that group, a 4x4 block.
 
-Lane i owns slots 8i to 8i+7, in two sets of four used in turn. A set belongs
+With up to four lanes, lane i owns slots 8i to 8i+7, in two sets of four used
+in turn. With five lanes, lane i owns the single set 4i to 4i+3. A set belongs
 to the tile writer until the last word of its group is written, then to the
 rotator until its last block is read. A lane waits for its next set, with its
 clock gate closed, while the rotator still holds it. No address is read and
@@ -315,12 +322,14 @@ Case                                  What happens
 ====================================  =======================================================
 Unknown kind                          The packet is discarded up to and including in_last
 Length not allowed for the kind       The packet is discarded up to and including in_last
-Lane of LANES or more                 The packet is discarded up to and including in_last
+Lane of LANES or more in a group      The packet is discarded up to and including in_last
+start or chunk
 Group start to a lane with a group    The packet is discarded
 open
 Chunk to a lane with no open group    The packet is discarded up to and including in_last
 in_last before the word that length   The packet ends there. A configuration keeps the words
-names                                 accepted. A chunk goes to its lane as received
+names                                 accepted. A chunk goes to its lane as received and counts
+                                      as one of the group's 32 chunks
 No in_last on the word that length    The packet ends at its length as usual. Following words
 names                                 are discarded up to and including the next in_last
 Second status request outstanding     The request is dropped, with no reply
@@ -368,8 +377,342 @@ The minimum reset length is four rising edges of ``clk`` with ``rst_n`` low.
 That covers the clock gates' latches (one edge to open), the synchronous reset
 of the gated registers (one more) and margin. After reset every group, FIFO,
 queue, configuration field, counter and flag is clear, and the statistics and
-tile memories hold no meaning. ``in_ready`` rises no later than the fourth
-rising edge after ``rst_n`` rises.
+tile memories hold no meaning. ``in_ready`` rises, and ``flag_idle`` reads 1, no later
+than the fourth rising edge after ``rst_n`` rises. While ``out_valid`` is 0 the
+other output bus signals carry no meaning.
 
 In test mode (``test_mode`` = 1) the synchronizer is bypassed and ``rst_n``
 drives the reset directly, so the tester controls it.
+
+Architecture
+------------
+
+Decoder lane
+~~~~~~~~~~~~
+
+A lane is a pipeline of four stages, P1 to P4. In every cycle each stage holds
+a slot of a different tile of the group, so the recursion of one tile closes
+in exactly four cycles. The reconstructed pixel of slot n leaves P4 in the
+cycle before slot n+4 enters P1, where it is that slot's Ra. The statistics
+read lies inside this loop.
+
+=====  ============  ==============================================================
+Stage  Name          Work
+=====  ============  ==============================================================
+P1     context       Gradients from Ra and the row buffers, quantization, sign
+                     merge and context index. The index drives the statistics
+                     SRAM's read address (addr1) directly, so the read is latched
+                     at the edge that ends P1. Median prediction. The index is
+                     compared with the write register's context and looks up its
+                     valid bit. The write register's word and both results are
+                     registered for P2.
+P2     statistics    SRAM read data, which arrives after the falling edge. Final
+                     select of bypass word, SRAM word or initial word, then k.
+P3     residual      Bit unpacker (leading zeros, code, window advance).
+                     Correction of Px by SIGN * C with clamp.
+P4     reconstruct   Unmap, reconstruction with modulo reduction, pixel to P1 and
+                     to the tile writer, statistics update into the write register.
+=====  ============  ==============================================================
+
+The write register drives SRAM port 0 in the cycle after P4. The write of slot
+n-4 and the read of slot n are therefore latched at the same edge, and the
+SRAM gives no defined read data for that case. Slot n takes the word from the
+bypass instead. The copy is taken at the P1 to P2 edge, because the write
+register loads the update of slot n-3 at that same edge. The writes of slots
+n-3 to n-1 land after the read of slot n, which gives the sharing rule.
+
+P2 selects in this priority:
+
+- the bypass word, if the context matched the write register in P1
+- the SRAM word, if the context's valid bit is set
+- the initial word (A = 4, B = 0, C = 0, N = 1)
+
+The valid bits are 365 flops, one per context. A write by the write register
+sets the bit of its context, and all bits are cleared in one cycle when a group
+starts. The statistics SRAM is never initialized.
+
+P2 holds only the final select and k, because the read data arrives late in
+the cycle (see Timing budget). The unpacker's own loop (window, code length,
+shift) closes in one cycle. Consecutive codes belong to different tiles, so the
+k of the next code never waits for the current one.
+
+At the end of a group the lane drains for four cycles after slot 1023 leaves
+P4, until its last write has left the write register. Only then are the valid
+bits cleared for the next group, so no write of the old group lands in the new
+one.
+
+Lane stalls
+~~~~~~~~~~~
+
+Inside a group the lane never inserts a bubble, since a bubble would let slot n
+see the writes of slots n-3 to n-1. The lane stops as a whole with its clock
+gate instead.
+
+=============================  ==================================================
+Clock                          Contents
+=============================  ==================================================
+Lane's gated clock             P1 to P4, row buffers, valid bits, write register,
+                               both clock pins (clk0, clk1) of the statistics SRAM
+Free clock                     Chunk FIFO (12 words), unpacker window refill,
+                               lane control (group start, drain, gate enable)
+=============================  ==================================================
+
+With both SRAM clocks stopped the SRAM neither reads nor writes and its read
+data holds, so P2 keeps the word it was given. Everything that can end a stall
+runs on the free clock. The gate closes for the next edge only when one of
+these holds:
+
+- P3 holds a slot whose code is not yet wholly in the window.
+- P4 holds a pixel and the tile writer's registered ready is low, because the
+  lane's burst queue is full or its next tile set still belongs to the rotator.
+
+Reset forces every gate open.
+
+Tile writer, rotator and output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile writer keeps four packing words per lane, one per tile. The four
+tiles of a group finish the same word (r, g) in consecutive cycles, so a lane
+sends a burst of four words to one bank every 16 cycles. With all lanes in
+step, 16 words go to one bank in 16 cycles. Each lane therefore has a burst
+queue of four words, and each bank's write port serves the lanes in turn. The
+writer's ready to a lane is registered. A word of tile t of a lane's set goes
+to tile slot 8 lane + 4 set + t.
+
+The rotator reads two 4x4 blocks for every four output beats. Its clock gate
+drives the read clocks (clk1) of the four banks and its read pipeline, and
+closes when the band placer has no room. The banks' write clocks (clk0) run
+free, so the writer never waits on the rotator's gate. The band placer
+computes each tile's first address with a sequential multiply while the
+previous tile drains, then adds the stride once per output row. No path in the
+design is multicycle.
+
+The parser pushes one token per accepted group start or status request into
+an order queue, and the rotator and the band placer take the tokens in order.
+A group token carries the group's copy of the configuration. The queue has
+3 LANES + 1 entries. That holds three groups per lane (one being read by the
+rotator, one decoding and one waiting at its lane) and the one outstanding
+status request, so a well-formed stream never finds it full.
+
+Both buses have a two-entry skid buffer, and every wide-bus port is a flop.
+``in_ready`` comes from a flop. The output register loads when ``out_ready``
+is 1 or ``out_valid`` is 0, and the band placer sees only a registered room
+signal, so ``out_ready`` drives nothing but the skid buffer's handshake and
+the bus can move a beat every cycle.
+
+Clocks, resets and test
+-----------------------
+
+The block has one clock, ``clk``, and it is the only SDC clock in every mode.
+
+=========  =======  =========  =========
+Mode       Period   test_mode  scan_en
+=========  =======  =========  =========
+func       12.5 ns  0          0
+capture    12.5 ns  1          0
+shift      40 ns    1          free
+=========  =======  =========  =========
+
+In shift ``scan_en`` is left free in timing, so paths through both inputs of
+every scan flop are timed at the 40 ns period.
+
+- ``rst_n`` is asynchronous only in func. There it gets a maximum delay to
+  the synchronizer and no hold check. In shift and capture the synchronizer is
+  bypassed, so ``rst_n`` is synchronous data with input delays and keeps its
+  hold check.
+- Full scan. Every flop is on one of eight chains, from ``scan_in[i]`` to
+  ``scan_out[i]``. The chains are stitched by location after global placement,
+  and the RTL ties ``scan_out`` to 0. The SRAMs are not scanned.
+- The clock gates are sky130_fd_sc_hd__sdlclkp cells, one per lane and one
+  for the rotator. Each gate's enable is its functional enable or reset, and
+  SCE is ``scan_en``, so every gate is open during shift.
+- No timing exception lies inside the clock network.
+
+Floorplan
+---------
+
+The core is sized from the cells, the tap cells and the macros at 45%
+utilization. The cell figures are estimates until synthesis measures them.
+
+======================================  ============
+Item                                    Area
+======================================  ============
+Standard cells, about 36,000 with scan  0.45 mm2
+Tap cells                               0.06 mm2
+SRAMs, 8 x 683.1 x 416.54 um            2.28 mm2
+Sum                                     2.79 mm2
+Core at 45%                             6.19 mm2
+======================================  ============
+
+At 2:1 that is 3519 x 1760 um. The macro rows and channels below need
+3550 x 1775 um (6.30 mm2, 44% utilization), and we use that, with the long side
+north. The outline is fixed at RTL freeze from the measured area. Coordinates
+are in um from the core's south-west corner.
+
+The sketch is not to scale. The figures on the right give the lower edge of
+each row in um.
+
+::
+
+  +-----------------------------------------------------------------------+  1775
+  | north band: I/O registers, parser, band placer, skid buffers          |
+  | no macros, east third soft-blocked in revision A                      |  1575
+  |[L0 R0       ]lane 0 [B0 MX       ] [B1 R180     ] lane 2[L2 MY       ]|  1158
+  |                         rotator channel                               |
+  |clk >====== trunk ======>           centre                             |  1128
+  |[L1 R0       ]lane 1 [B2 R0       ] [B3 MY       ] lane 3[L3 MY       ]|  681, 541
+  |                                                                       |
+  +-----------------------------------------------------------------------+  0
+  0             683     1062           1806           2549   2867      3550
+
+In R0 the SRAM's port 1 pins (dout1, clk1, csb1 and most of addr1) lie along
+the top edge and the right edge, and its port 0 pins along the bottom edge and
+the left edge. Each macro is turned so that port 1 faces the logic that reads
+it. A statistics SRAM is read by its lane, and a bank by the rotator.
+
+======  ===============  ===========  ==============  ========================
+Macro   Lower left (um)  Orientation  Port 1 sides    Reader
+======  ===============  ===========  ==============  ========================
+L0      (0, 1158)        R0           top, east       lane 0's strip, east
+L1      (0, 681)         R0           top, east       lane 1's strip, east
+L2      (2866.9, 1158)   MY           top, west       lane 2's strip, west
+L3      (2866.9, 681)    MY           top, west       lane 3's strip, west
+B0      (1062, 1158)     MX           bottom, east    rotator channel, south
+B1      (1806, 1158)     R180         bottom, west    rotator channel, south
+B2      (1062, 541)      R0           top, east       rotator channel, north
+B3      (1806, 541)      MY           top, west       rotator channel, north
+======  ===============  ===========  ==============  ========================
+
+The lane SRAMs' dout1 pins on the top edge reach the strip through the north
+band (L0, L2) or the 60 um channel above L1 and L3. The banks' addr1 corners
+face the centre of the cluster.
+
+- A band of 200 um along the whole north edge holds no macro. In revision A
+  its east third carries a soft placement blockage, so that revision B has
+  room for its buffers next to the new output pins.
+- The banks form a 2x2 cluster centred under the pin span. The 200 um channel
+  between the bank rows holds the rotator, and all 128 read bits meet there.
+  The farthest dout1 pin is about 570 um from the centre.
+- Each lane's logic sits in the strip of about 320 um between its SRAM's port
+  1 side and the cluster, held by a region if placement spreads it. The addr1
+  pins are spread over three edges of the port 1 corner, so the context index
+  wire is about 480 um and belongs to P1.
+- The bank write ports face away from the rotator channel. The tile writer's
+  paths to them start at flops and get a whole cycle.
+- Channels between macros are at least 60 um. Macros that touch the core edge
+  are flush with it, because short rows would get no tap cells.
+- The floorplan script computes the positions from the measured outline by
+  these rules (north band, channels, cluster centred, lane SRAMs flush with
+  the west and east edges) and snaps them to the routing grid. The table gives
+  them for the 3550 x 1775 um core.
+
+Clock tree
+----------
+
+``clk`` enters on the west edge at y = 1128, in the channel between L0 and L1.
+A trunk without taps runs east through that channel and the rotator channel to
+the centre of the core (x = 1775). From there the tree branches equally west
+and east to taps at matched distance from the centre, so every tap sees the
+same trunk length. Taps serve the lane strips, the two halves of the bank
+cluster and the two halves of the north band. The taps near the centre are
+reached by branches of the same delay, matched by length or by buffer delay.
+Each clock gate sits at its tap, a lane's gate at its lane's tap and the
+rotator's at a cluster tap. The trunk and branches are large
+clock buffers placed by the clock script and routed on met3 at double width and
+spacing. The tree builder works below the taps.
+
+A spine from west to east with taps along it does not meet the skew limit. A
+tap near the west edge would get the clock about 1.1 ns before one near the
+east edge.
+
+The SRAM clock pins are sinks like the flops. The statistics SRAMs' pins and
+the banks' clk1 lie behind gates, and the banks' clk0 does not. Sinks without
+a gate are balanced against gated ones, with the gate counted as one level, so
+the gate's delay does not appear as skew.
+
+The limits are an insertion delay of at most 3.5 ns and a skew of at most
+0.6 ns over every sink, SRAM clock pins included. The budget at ss is an
+estimate until the clock tree measurement is made.
+
+=============================================  ========
+Part                                           Budget
+=============================================  ========
+Trunk to the centre (1.8 mm) and branch to a   1.6 ns
+tap (0.9 mm), about 2.7 mm
+Clock gate                                     0.5 ns
+Levels below a tap                             0.9 ns
+Sum                                            3.0 ns
+With 5% derate                                 3.15 ns
+=============================================  ========
+
+That leaves about 0.35 ns against the insertion limit. The tree is frozen for
+revision B.
+
+Timing budget
+-------------
+
+Budgets are at ss_100C_1v60 for the 12.5 ns period. Setup uncertainty is
+0.375 ns and hold uncertainty 50 ps, with 5% OCV on top at sign-off, so a path
+has 12.125 ns. The SRAM has only a typical view, so every figure that rests on
+it is an estimate.
+
+========================  =======================================================
+Path                      Budget
+========================  =======================================================
+SRAM read data            Falling edge at 6.25 ns, then clk1 to dout1 from the
+                          typical view plus 10%, about 6.8 ns after the rising
+                          edge (estimate)
+P2                        About 5.3 ns after the read data for the dout1 wire,
+                          the final select, k and setup (estimate)
+P1                        About 9.5 ns for gradients, quantization, index and
+                          the 480 um wire to addr1 (estimate)
+Wide-bus ports, rev A     5.0 ns outside, about 7.1 ns inside
+Wide-bus ports, rev B     6.5 ns outside, about 5.6 ns inside
+Flags                     5.6 ns outside, about 6.5 ns inside
+========================  =======================================================
+
+The outside figures are the port budgets of the interface specification,
+section Ports. The inside share is the path time less the outside delay,
+counted from the mean clock arrival at the port registers. Hold is checked at
+ss and at ff_n40C_1v95.
+
+Power
+-----
+
+We assume 6 mW for each active SRAM, 48 mW for all eight. The power of the
+standard cells comes from the activity of the bench's sustained workload and
+has not been measured yet. Static IR drop must stay within 3% on each rail
+(VPWR and VGND separately). That is the block's share, since the drop of the
+chip's grid adds to it.
+
+The grid has three parts:
+
+- met1 rails along the standard cell rows
+- met4 straps north to south and met5 straps east to west
+- met5 straps over each SRAM, joined to the macro's met4 ring
+
+Signals route on met1 to met4, so met5 carries only the grid.
+
+Revision B
+----------
+
+After netlist freeze the top level moves the output bus (every ``out_*`` port)
+to the east third of the north edge in the same order, and tightens the input
+and output delay of both wide buses to 6.5 ns. The input pins stay where they
+are. Revision A ships without these changes, and both revisions are
+delivered.
+
+- Frozen: the clock tree (no clock buffer added, moved or resized), the SRAM
+  placement, every other pin and the RTL.
+- At most 1,200 standard cells may be added or moved. The count of cells added
+  and moved is reported.
+- Moved flops keep their clock leaves and their scan chains. Output flops move
+  at most about 100 um, since a longer leaf wire would break the clock slew.
+- The ECO is a script on revision A's routed database. It moves the ``out_*``
+  pins, buffers the output and ``out_ready`` paths inside the north band and
+  resizes cells on them.
+- The ECO netlist is proved equivalent to the RTL, and the clock tree is shown
+  unchanged instance for instance.
+
+The output skid buffer is placed at the east end of the revision A pin span,
+about 0.9 mm from the revision B pins.
