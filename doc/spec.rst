@@ -301,8 +301,8 @@ oy * stride + (ox >> 3) modulo 2^24, and the pixel is byte ox mod 8 of
 ``out_data`` (byte 0 in bits 7:0).
 
 Each emitted tile gives 32 beats. Within the rotated tile, with output row ro
-(0 to 15, in output order) and half h (0 for the lower addresses), beat
-8 (ro >> 2) + 4 h + (ro mod 4) is sent in that position. ``out_last`` is
+(0 to 15, in output order) and half h (0 for the half with the smaller ox),
+beat 8 (ro >> 2) + 4 h + (ro mod 4) is sent in that position. ``out_last`` is
 asserted on beat 31 of each tile.
 
 Order
@@ -329,7 +329,8 @@ open
 Chunk to a lane with no open group    The packet is discarded up to and including in_last
 in_last before the word that length   The packet ends there. A configuration keeps the words
 names                                 accepted. A chunk goes to its lane as received and counts
-                                      as one of the group's 32 chunks
+                                      as one of the group's 32 chunks, even with no payload
+                                      word. Its slots past the last word decode with M = 0
 No in_last on the word that length    The packet ends at its length as usual. Following words
 names                                 are discarded up to and including the next in_last
 Second status request outstanding     The request is dropped, with no reply

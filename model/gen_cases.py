@@ -1,0 +1,862 @@
+#!/usr/bin/env python3
+
+import math
+import os
+import random
+import sys
+from collections import deque
+
+from tile_model import (ADDRESS_MASK, CHUNKS, LANES, SLOTS, TILE, Engine, GroupState,
+                        chunk_header, config_words, context, decode_chunk, encode_chunk,
+                        encode_slot, golomb_code, golomb_k, group_word, header, map_error,
+                        modulo_error, neighbours, pack_bits, status_word, tile_beats)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+GROUP_CYCLES = 1030
+
+
+# CONTENT
+
+def contone_page(rng, width, height, noise_low, noise_high):
+    level = rng.uniform(40, 210)
+    slope_x = rng.uniform(-0.6, 0.6)
+    slope_y = rng.uniform(-0.6, 0.6)
+    disks = [(rng.uniform(0, width), rng.uniform(0, height), rng.uniform(8, 60),
+              rng.uniform(-90, 90)) for _ in range(6)]
+    waves = [(rng.uniform(0.05, 0.9), rng.uniform(0, 2 * math.pi), rng.uniform(0, 2 * math.pi),
+              rng.uniform(3, 25)) for _ in range(3)]
+    mix_x = rng.uniform(0.01, 0.05)
+    mix_y = rng.uniform(0.01, 0.05)
+    mix_phase = rng.uniform(0, 2 * math.pi)
+
+    image = []
+    for y in range(height):
+        row = []
+        for x in range(width):
+            value = level + slope_x * x + slope_y * y
+            for cx, cy, radius, height_step in disks:
+                edge = (math.hypot(x - cx, y - cy) - radius) / 2.5
+                value += height_step / (1 + math.exp(min(60.0, edge)))
+            for frequency, angle, phase, amplitude in waves:
+                along = x * math.cos(angle) + y * math.sin(angle)
+                value += amplitude * math.sin(frequency * along + phase)
+            mix = 0.5 + 0.5 * math.sin(mix_x * x + mix_phase) * math.cos(mix_y * y)
+            value += rng.gauss(0, noise_low + (noise_high - noise_low) * mix)
+            row.append(min(255, max(0, int(round(value)))))
+        image.append(row)
+    return image
+
+
+def page_tiles(image, tx, ty):
+    return [[image[TILE * ty + r][TILE * (tx + i) + c] for r in range(TILE) for c in range(TILE)]
+            for i in range(4)]
+
+
+def contone_group(rng, noise_low=2, noise_high=12):
+    return page_tiles(contone_page(rng, 64, 16, noise_low, noise_high), 0, 0)
+
+
+def flat_group(values):
+    return [[value] * 256 for value in values]
+
+
+def ramp_tile(start, step_x, step_y):
+    return [(start + step_x * c + step_y * r) % 256 for r in range(TILE) for c in range(TILE)]
+
+
+def random_tile(rng):
+    return [rng.randrange(256) for _ in range(256)]
+
+
+def sharing_group(rng):
+    # Tiles 0 and 2 are the same ramp, so slots n-4, n-2 and n fall in one context while
+    # the noisy tile 1 puts slot n-3 in another.
+    ramp = ramp_tile(20, 5, 9)
+    noisy = [min(255, max(0, 128 + int(rng.gauss(0, 40)))) for _ in range(256)]
+    return [ramp, noisy, list(ramp), ramp_tile(200, 253, 2)]
+
+
+def worst_group(rng):
+    """Chooses every pixel for the longest code, steering the next pixel to a cool context.
+
+    A 12-bit code needs k below 7. Once a context reaches k = 7, an 8-bit code with
+    Errval 0 cools it down again.
+    """
+    state = GroupState()
+    for _ in range(SLOTS):
+        slot = state.begin()
+        tile = state.tiles[slot.tile]
+        r, c = divmod(slot.pixel, TILE)
+        wanted = 12 if slot.k < 7 else 8
+        scored = []
+        for value in range(256):
+            errval = modulo_error(slot.sign * (value - slot.predicted))
+            if golomb_code(map_error(errval, slot.special), slot.k)[1] != wanted:
+                continue
+            score = 0
+            if c < TILE - 1:
+                tile[slot.pixel] = value
+                index, _ = context(*neighbours(tile, r, c + 1))
+                a, _, _, n = state.stats[index]
+                score = golomb_k(a, n) * 1000 + a * 64 // n
+            scored.append((score, abs(errval), rng.random(), errval))
+        state.finish(slot, min(scored)[3])
+    return state.tiles
+
+
+# PRESS
+
+class Job:
+    """One group as the press sends it, with the damage that a malformed case puts in.
+
+    damage maps a chunk number to a function (job, state, words) -> words that replaces the
+    payload and its length. cut maps a chunk number to the payload words actually sent, with
+    in_last on the last of them and the header still naming the full length. no_last holds
+    chunks sent without in_last, and junk maps a chunk number (or "start") to words ending
+    with in_last that follow that packet.
+    """
+
+    def __init__(self, sep, tx, ty, tiles, damage=None, cut=None, no_last=(), junk=None):
+        self.sep = sep
+        self.tx = tx
+        self.ty = ty
+        self.tiles = tiles
+        self.damage = damage or {}
+        self.cut = cut or {}
+        self.no_last = set(no_last)
+        self.junk = junk or {}
+
+
+class GroupEncoder:
+    """Codes one group chunk by chunk, as the press does.
+
+    After a damaged chunk the press carries on from the state that the engine will have,
+    so the codes after the damage stay in step with the decoder.
+    """
+
+    def __init__(self, job):
+        self.job = job
+        self.state = GroupState()
+        self.chunk = 0
+        self.bits = 0
+
+    def done(self):
+        return self.chunk == CHUNKS
+
+    def next_chunk(self):
+        """Returns (payload words sent, length named in the header)."""
+        before = self.state.copy()
+        words, length = encode_chunk(self.state, self.job.tiles)
+        self.bits += length
+        sent = words
+        if self.chunk in self.job.damage:
+            sent = self.job.damage[self.chunk](self.job, before.copy(), words)
+        declared = len(sent)
+        if self.chunk in self.job.cut:
+            sent = sent[:self.job.cut[self.chunk]]
+        if sent != words:
+            self.state = before
+            decode_chunk(self.state, sent)
+        self.chunk += 1
+        return sent, declared
+
+
+class Stream:
+    def __init__(self):
+        self.words = []  # [idle, last, data]
+        self.jobs = []
+        self.bits = 0
+        self.chunk_lengths = []
+        self.notes = ""
+
+    def packet(self, words, idle=0, last=True):
+        for i, data in enumerate(words):
+            self.words.append([idle if i == 0 else 0, int(last and i == len(words) - 1), data])
+
+    def config(self, rotation, width, height, separations, idle=0):
+        self.packet(config_words(rotation, width, height, separations), idle)
+
+    def status(self, tag, idle=0):
+        self.packet([status_word(tag)], idle)
+
+    def start(self, lane, job, idle=0):
+        self.packet([group_word(lane, job.sep, job.tx, job.ty)], idle, last="start" not in job.no_last)
+        if "start" in job.junk:
+            self.packet(job.junk["start"])
+        self.jobs.append(job)
+        return GroupEncoder(job)
+
+    def chunk(self, lane, encoder, idle=0):
+        number = encoder.chunk
+        words, declared = encoder.next_chunk()
+        self.chunk_lengths.append(declared)
+        self.packet([chunk_header(lane, declared)] + words, idle, last=number not in encoder.job.no_last)
+        if number in encoder.job.junk:
+            self.packet(encoder.job.junk[number])
+        if encoder.done():
+            self.bits += encoder.bits
+
+    def press(self, jobs, starts_first=False, hook=None, first_turn=None):
+        """Sends the lanes' groups with one group open per lane and chunks in lane turns."""
+        queues = [deque(jobs.get(lane, [])) for lane in range(LANES)]
+        active = [None] * LANES
+        first_turn = first_turn or {}
+        turn = 0
+        while any(queues) or any(active):
+            if starts_first:
+                for lane in range(LANES):
+                    if active[lane] is None and queues[lane]:
+                        active[lane] = self.start(lane, queues[lane].popleft())
+            for lane in range(LANES):
+                if hook:
+                    hook(self, turn, lane)
+                if turn < first_turn.get(lane, 0):
+                    continue
+                if active[lane] is None:
+                    if not queues[lane]:
+                        continue
+                    active[lane] = self.start(lane, queues[lane].popleft())
+                self.chunk(lane, active[lane])
+                if active[lane].done():
+                    active[lane] = None
+            turn += 1
+
+
+# CASE CHECKS
+
+def run_engine(stream):
+    engine = Engine()
+    engine.run([(data, last) for _, last, data in stream.words])
+    return engine
+
+
+def engine_groups(engine):
+    return [token for token in engine.tokens if hasattr(token, "state")]
+
+
+def check_lossless(engine, stream, skip=()):
+    assert not engine.incomplete(), "a group never gets its 32 chunks"
+    groups = engine_groups(engine)
+    assert len(groups) == len(stream.jobs), "group count differs from the press"
+    for number, (group, job) in enumerate(zip(groups, stream.jobs)):
+        if number in skip:
+            continue
+        assert not group.code_errors, "unexpected code error in group %d" % number
+        assert group.state.tiles == job.tiles, "group %d does not decode to its tiles" % number
+
+
+def raw_addresses(group):
+    """Beat addresses of a group before the modulo 2^24."""
+    addresses = []
+    for i in group.tiles_in_band():
+        beats = tile_beats([0] * 256, group.rotation, group.width, group.height, group.tx + i,
+                           group.ty, 0, group.stride)
+        addresses += [group.base + beat[2] for beat in beats]
+    return addresses
+
+
+def fault_reasons(engine):
+    return [reason for _, reason in engine.faults]
+
+
+def separations(rng, wrap=False):
+    seps = []
+    for sep in range(4):
+        base = rng.randrange(1, 1 << 22) + sep * (1 << 22)
+        stride = rng.randrange(32, 2048)
+        seps.append((base, stride))
+    if wrap:
+        seps[3] = ((1 << 24) - 40, seps[3][1])
+    return seps
+
+
+# CASES
+
+def case_workload():
+    """Sustained workload: 4 lanes, 16 groups each in lane turns, mixed contone, no gaps."""
+    rng = random.Random(1001)
+    stream = Stream()
+    stream.config(1, 16, 4, separations(rng))
+    jobs = {}
+    for lane in range(LANES):
+        low, high = [(1, 10), (2, 12), (2, 14), (1, 12)][lane]
+        image = contone_page(rng, 16 * TILE, 4 * TILE, low, high)
+        jobs[lane] = [Job(lane, 4 * (number % 4), number // 4, page_tiles(image, 4 * (number % 4), number // 4))
+                      for number in range(16)]
+    stream.press(jobs)
+    engine = run_engine(stream)
+    check_lossless(engine, stream)
+    assert not engine.error
+    return stream, engine
+
+
+def rotation_case(seed, rotation, first, second):
+    rng = random.Random(seed)
+    stream = Stream()
+    layouts = [first, second]
+
+    def hook(stream, turn, lane):
+        if turn == CHUNKS and lane == 0:
+            width, height, _ = layouts[1]
+            stream.config(rotation, width, height, separations(rng, wrap=rotation == 2))
+
+    width, height, _ = first
+    stream.config(rotation, width, height, separations(rng))
+    jobs = {lane: [] for lane in range(LANES)}
+    for layout in layouts:
+        for lane, (tx, ty) in enumerate(layout[2]):
+            jobs[lane].append(Job((lane + len(jobs[lane])) % 4, tx, ty, contone_group(rng)))
+    stream.press(jobs, hook=hook)
+    engine = run_engine(stream)
+    check_lossless(engine, stream)
+    assert not engine.error
+
+    groups = engine_groups(engine)
+    assert {g.sep for g in groups} == {0, 1, 2, 3}
+    assert all(g.rotation == rotation for g in groups)
+    partial = [g for g in groups if 0 < len(g.tiles_in_band()) < 4]
+    assert partial, "no group crosses the band edge"
+    assert any(g.width % 4 for g in groups)
+    return stream, engine
+
+
+def case_rot0():
+    """Rotation 0: bands 5x2 then 7x1, a group below the band, tx near 255."""
+    return rotation_case(2001, 0, (5, 2, [(0, 0), (4, 0), (0, 1), (4, 1)]),
+                         (7, 1, [(0, 0), (4, 0), (0, 1), (253, 0)]))
+
+
+def case_rot90():
+    """Rotation 90: band 8x2 (tile positions move), then 6x3 with partial groups."""
+    stream, engine = rotation_case(2002, 1, (8, 2, [(0, 0), (4, 0), (0, 1), (4, 1)]),
+                                   (6, 3, [(0, 2), (4, 2), (4, 0), (0, 1)]))
+    first = engine_groups(engine)[1]
+    assert (first.width, first.height, first.tx, first.ty) == (8, 2, 4, 0)
+    return stream, engine
+
+
+def case_rot180():
+    """Rotation 180: bands 6x2 then 9x1, one separation wraps the 24-bit address."""
+    stream, engine = rotation_case(2003, 2, (6, 2, [(0, 0), (4, 0), (0, 1), (4, 1)]),
+                                   (9, 1, [(8, 0), (4, 0), (0, 0), (6, 0)]))
+    assert any(raw >> 24 for group in engine_groups(engine) for raw in raw_addresses(group)), "no address wraps"
+    return stream, engine
+
+
+def case_rot270():
+    """Rotation 270: bands 7x2 then 5x3."""
+    return rotation_case(2004, 3, (7, 2, [(0, 0), (4, 0), (0, 1), (4, 1)]),
+                         (5, 3, [(0, 2), (4, 1), (1, 0), (4, 2)]))
+
+
+class StaleBypass(GroupState):
+    """A faulty lane: when slot n-4 wrote the context of slot n, slot n gets the word of n-3."""
+
+    def begin(self):
+        n = self.slot
+        pending = {writer: (index, stats) for writer, index, stats in self.writes}
+        slot = super().begin()
+        if n - 4 in pending and n - 3 in pending and pending[n - 4][0] == slot.context:
+            slot.use(pending[n - 3][1])
+        return slot
+
+
+def sharing_checks(job):
+    """Counts the sharing events of a group and shows that other sharing rules decode it differently."""
+    encoder = GroupState()
+    chunks = [encode_chunk(encoder, job.tiles)[0] for _ in range(CHUNKS)]
+    contexts = [entry[1] for entry in encoder.trace]
+    written = [entry[4] for entry in encoder.trace]
+
+    reuse = [n for n in range(4, SLOTS) if contexts[n - 4] == contexts[n] != contexts[n - 3]]
+    lost = [n for n in range(4, SLOTS) if contexts[n - 2] == contexts[n] and contexts[n - 4] == contexts[n]
+            and written[n - 2] != encoder.trace[n][3]]
+    assert len(reuse) >= 100, "one context in slots n-4 and n with another in n-3 is rare"
+    assert len(lost) >= 100, "lost updates of slot n-2 are rare"
+
+    for faulty in [GroupState(1), GroupState(2), GroupState(3), GroupState(5), StaleBypass()]:
+        errors = [decode_chunk(faulty, words) for words in chunks]
+        assert faulty.tiles != job.tiles or any(errors), "a faulty sharing rule decodes the same"
+    return "reuse %d lost %d" % (len(reuse), len(lost))
+
+
+def case_share():
+    """Sharing rule: one context in slots n-4 and n, another in n-3, lost update of n-2."""
+    rng = random.Random(3001)
+    stream = Stream()
+    stream.config(0, 4, 1, separations(rng))
+    stream.press({0: [Job(0, 0, 0, sharing_group(rng))]})
+    stream.notes = sharing_checks(stream.jobs[0])
+    engine = run_engine(stream)
+    check_lossless(engine, stream)
+    assert not engine.error
+    return stream, engine
+
+
+def case_step():
+    """Lanes in step: four group starts back to back, then chunks in turns, twice."""
+    rng = random.Random(3002)
+    stream = Stream()
+    stream.config(0, 8, 2, separations(rng))
+    jobs = {}
+    for lane in range(LANES):
+        first = sharing_group(rng) if lane % 2 == 0 else contone_group(rng)
+        jobs[lane] = [Job(lane, 4 * (lane % 2), lane // 2, first),
+                      Job(3 - lane, 4 * (lane % 2), lane // 2, contone_group(rng))]
+    stream.press(jobs, starts_first=True)
+    engine = run_engine(stream)
+    check_lossless(engine, stream)
+    assert not engine.error
+    first_starts = [i for i, word in enumerate(stream.words) if word[2] >> 60 == 3][:4]
+    assert first_starts == list(range(first_starts[0], first_starts[0] + 4))
+    stream.notes = sharing_checks(jobs[0][0]) + ", " + sharing_checks(jobs[2][0])
+    return stream, engine
+
+
+def case_stalls():
+    """Input idle gaps of many lengths on ordinary traffic, one group with the sharing content."""
+    rng = random.Random(4001)
+    stream = Stream()
+    stream.config(2, 8, 1, separations(rng))
+    jobs = {lane: [Job(lane, 4 * (lane % 2), 0, sharing_group(rng) if lane == 0 else contone_group(rng)),
+                   Job((lane + 1) % 4, 4 * ((lane + 1) % 2), 0, contone_group(rng))] for lane in range(LANES)}
+    stream.press(jobs)
+    lengths = [1, 2, 3, 4, 5, 6, 7, 8, 9, 12, 15, 16, 17, 31, 32, 33, 63, 64, 100, 127, 128, 200, 255]
+    for i, word in enumerate(stream.words[1:], 1):
+        if i <= len(lengths):
+            word[0] = lengths[i - 1]
+        elif rng.random() < 0.12:
+            word[0] = rng.choice(lengths[:12]) if rng.random() < 0.9 else rng.choice(lengths[12:])
+    engine = run_engine(stream)
+    check_lossless(engine, stream)
+    assert not engine.error
+    assert len({word[0] for word in stream.words}) >= len(lengths)
+    return stream, engine
+
+
+def case_late():
+    """First chunk late, band ends with no next group, then a status request."""
+    rng = random.Random(5001)
+    stream = Stream()
+    stream.config(0, 8, 1, separations(rng))
+    late = stream.start(0, Job(0, 0, 0, contone_group(rng)))
+    early = stream.start(1, Job(1, 4, 0, contone_group(rng)))
+    for _ in range(6):
+        stream.chunk(1, early)
+    stream.chunk(0, late, idle=250)
+    while not late.done():
+        stream.chunk(0, late)
+        if not early.done():
+            stream.chunk(1, early)
+    stream.status(0x3C, idle=200)
+    engine = run_engine(stream)
+    check_lossless(engine, stream)
+    assert not engine.error
+    assert engine.tokens[-1].groups == 2
+    return stream, engine
+
+
+def case_config():
+    """Configuration sent while groups are in flight, status request while groups are open."""
+    rng = random.Random(5002)
+    stream = Stream()
+    stream.config(0, 8, 2, separations(rng))
+    first = [stream.start(0, Job(0, 0, 0, contone_group(rng))),
+             stream.start(1, Job(1, 4, 1, contone_group(rng)))]
+    for _ in range(5):
+        for lane in range(2):
+            stream.chunk(lane, first[lane])
+    stream.config(3, 12, 3, separations(rng))
+    second = [stream.start(2, Job(2, 4, 0, contone_group(rng))),
+              stream.start(3, Job(3, 8, 2, contone_group(rng)))]
+    encoders = first + second
+    queued = {0: Job(1, 0, 2, contone_group(rng)), 1: Job(0, 8, 1, contone_group(rng))}
+    sent_status = False
+    while any(e is not None for e in encoders):
+        for lane in range(LANES):
+            if encoders[lane] is None:
+                continue
+            stream.chunk(lane, encoders[lane])
+            if encoders[lane].done():
+                job = queued.pop(lane, None)
+                encoders[lane] = stream.start(lane, job) if job else None
+            if lane == 3 and encoders[3] is not None and encoders[3].chunk == 9 and not sent_status:
+                stream.status(0x81)
+                sent_status = True
+    engine = run_engine(stream)
+    check_lossless(engine, stream)
+    assert not engine.error
+    groups = engine_groups(engine)
+    assert [g.rotation for g in groups] == [0, 0, 3, 3, 3, 3]
+    status = [t for t in engine.tokens if not hasattr(t, "state")]
+    assert len(status) == 1 and status[0].groups == 4 and len(status[0].waiting) == 4
+    return stream, engine
+
+
+def case_status2():
+    """Two back-to-back status requests while groups are open: the second is dropped."""
+    rng = random.Random(5003)
+    stream = Stream()
+    stream.config(1, 8, 1, separations(rng))
+    encoders = [stream.start(lane, Job(lane, 4 * (lane % 2), 0, contone_group(rng, 1, 6)))
+                for lane in range(2)]
+    for turn in range(CHUNKS):
+        for lane in range(2):
+            stream.chunk(lane, encoders[lane])
+        if turn == 12:
+            stream.status(0x5A)
+            stream.status(0xA5)
+    engine = run_engine(stream)
+    check_lossless(engine, stream)
+    assert fault_reasons(engine) == ["second status request"]
+    return stream, engine
+
+
+# MALFORMED TRAFFIC
+
+def malformed_case(seed, hook=None, jobs_for=None, skip=()):
+    """Two lanes in turns (more if jobs_for says so) with malformed packets put in by hook."""
+    rng = random.Random(seed)
+    stream = Stream()
+    stream.config(0, 8, 1, separations(rng))
+    jobs = jobs_for(rng) if jobs_for else {lane: [Job(lane, 4 * lane, 0, contone_group(rng, 2, 10))]
+                                          for lane in range(2)}
+    stream.press(jobs, hook=hook)
+    engine = run_engine(stream)
+    check_lossless(engine, stream, skip=skip)
+    assert engine.error
+    return stream, engine
+
+
+def at(turn, lane, *packets):
+    def hook(stream, now, current):
+        if (now, current) == (turn, lane):
+            for words in packets:
+                stream.packet(words)
+    return hook
+
+
+def case_bad_kind():
+    """Unknown kinds 0 and 15, one with a payload that looks like packets."""
+    def hook(stream, turn, lane):
+        if (turn, lane) == (5, 1):
+            stream.packet([header(0, 2, lane=1), group_word(2, 1, 0, 0), chunk_header(1, 1)])
+        if (turn, lane) == (9, 0):
+            stream.packet([header(15, 0) | 0x123])
+    stream, engine = malformed_case(6001, hook)
+    assert fault_reasons(engine) == ["unknown kind"] * 2
+    return stream, engine
+
+
+def case_bad_length():
+    """Lengths not allowed: configuration 3, status 1, group start 1, chunk 0 and 7."""
+    def hook(stream, turn, lane):
+        if (turn, lane) == (3, 0):
+            stream.packet([header(1, 3, low=0x20203), 0x10_0000_0040, 0x10_0000_0080, 0x10_0000_00C0])
+        if (turn, lane) == (7, 1):
+            stream.packet([header(2, 1, low=0x11), status_word(0x12)])
+            stream.packet([header(3, 1, lane=2), group_word(3, 0, 0, 0)])
+        if (turn, lane) == (11, 0):
+            stream.packet([header(4, 0, lane=0)])
+            stream.packet([header(4, 7, lane=1)] + [chunk_header(0, 1)] * 7)
+    stream, engine = malformed_case(6002, hook)
+    assert fault_reasons(engine) == ["length"] * 5
+    groups = engine_groups(engine)
+    assert groups[0].rotation == 0 and groups[0].width == 8
+    return stream, engine
+
+
+def case_bad_lane():
+    """Group starts and chunks to lanes 4 to 7."""
+    def hook(stream, turn, lane):
+        if (turn, lane) == (4, 1):
+            stream.packet([group_word(4, 0, 0, 0)])
+            stream.packet([chunk_header(7, 2), 0, 0])
+        if (turn, lane) == (20, 0):
+            stream.packet([group_word(5, 2, 4, 0)])
+            stream.packet([chunk_header(4, 1), 0xFFFF_FFFF_FFFF_FFFF])
+    stream, engine = malformed_case(6003, hook)
+    assert fault_reasons(engine) == ["lane"] * 4
+    return stream, engine
+
+
+def case_no_group():
+    """Chunks to lanes with no open group."""
+    def hook(stream, turn, lane):
+        if (turn, lane) == (2, 0):
+            stream.packet([chunk_header(2, 3), status_word(1), group_word(2, 0, 0, 0), 0])
+        if (turn, lane) == (31, 1):
+            stream.packet([chunk_header(3, 1), group_word(3, 0, 0, 0)])
+    stream, engine = malformed_case(6004, hook)
+    assert fault_reasons(engine) == ["chunk with no open group"] * 2
+    assert len(engine.tokens) == 2
+    return stream, engine
+
+
+def case_dup_start():
+    """Group start to a lane whose group is open: dropped, the group keeps its geometry."""
+    stream, engine = malformed_case(6005, at(10, 0, [group_word(0, 3, 4, 0)]))
+    assert fault_reasons(engine) == ["group start to an open lane"]
+    assert [(g.sep, g.tx) for g in engine_groups(engine)] == [(0, 0), (1, 4)]
+    return stream, engine
+
+
+def case_early_last():
+    """in_last early on a chunk (cut after two of its words) and on a configuration."""
+    new_base, new_stride = (1 << 23) + 0x1234, 640
+
+    def jobs_for(rng):
+        return {0: [Job(0, 0, 0, contone_group(rng, 4, 16), cut={8: 2}), Job(0, 4, 0, contone_group(rng))],
+                1: [Job(1, 4, 0, contone_group(rng)), Job(1, 0, 0, contone_group(rng))]}
+
+    def hook(stream, turn, lane):
+        if (turn, lane) == (CHUNKS, 0):
+            stream.packet([config_words(2, 8, 1, [])[0], new_base | new_stride << 32])
+
+    stream, engine = malformed_case(6006, hook, jobs_for, skip=(0,))
+    groups = engine_groups(engine)
+    assert [error[0] for error in groups[0].code_errors] == [8]
+    assert fault_reasons(engine) == ["early in_last", "code: code runs past the chunk", "early in_last"]
+    assert (groups[2].sep, groups[2].base, groups[2].stride, groups[2].rotation) == (0, new_base, new_stride, 2)
+    assert groups[3].sep == 1 and groups[3].base == groups[1].base and groups[3].rotation == 2
+    return stream, engine
+
+
+def case_no_last():
+    """in_last missing on a chunk and on a group start; words up to the next in_last are dropped."""
+    junk_after_chunk = [group_word(2, 0, 0, 0), chunk_header(1, 1), 0x5555_5555_5555_5555]
+    junk_after_start = [status_word(7)]
+
+    def jobs_for(rng):
+        return {0: [Job(0, 0, 0, contone_group(rng, 2, 10))],
+                1: [Job(1, 4, 0, contone_group(rng, 2, 10), no_last={6}, junk={6: junk_after_chunk})],
+                2: [Job(2, 4, 0, contone_group(rng, 2, 10), no_last={"start"}, junk={"start": junk_after_start})]}
+
+    rng = random.Random(6007)
+    stream = Stream()
+    stream.config(0, 8, 1, separations(rng))
+    stream.press(jobs_for(rng), first_turn={2: 9})
+    engine = run_engine(stream)
+    check_lossless(engine, stream)
+    assert fault_reasons(engine) == ["no in_last", "no in_last"]
+    assert len(engine.tokens) == 3
+    return stream, engine
+
+
+def replace_code(job, state, position, bits, count):
+    """Codes the slots ahead of position as the press would, then puts in the given bits."""
+    codes = []
+    for _ in range(position):
+        n = state.slot
+        codes.append(encode_slot(state, job.tiles[n & 3][n >> 2]))
+    slot = state.begin()
+    codes.append((bits, count))
+    return pack_bits(codes)[0], slot
+
+
+def code_error_case(seed, damage, chunk, reason, content=None):
+    def jobs_for(rng):
+        tiles = content(rng) if content else contone_group(rng, 4, 16)
+        return {0: [Job(0, 0, 0, tiles, damage={chunk: damage})],
+                1: [Job(1, 4, 0, contone_group(rng, 2, 10))]}
+
+    stream, engine = malformed_case(seed, None, jobs_for, skip=(0,))
+    group = engine_groups(engine)[0]
+    assert fault_reasons(engine) == ["code: " + reason]
+    assert [error[0] for error in group.code_errors] == [chunk]
+    assert group.state.tiles != stream.jobs[0].tiles
+    return stream, engine, group
+
+
+def case_zeros():
+    """A code with four leading zeros at slot 13 of chunk 10."""
+    def damage(job, state, words):
+        return replace_code(job, state, 13, 0b0000_1011_0110, 12)[0]
+    stream, engine, group = code_error_case(6008, damage, 10, "four leading zeros")
+    assert group.code_errors[0][1] == 13
+    return stream, engine
+
+
+def case_big_m():
+    """001 and seven ones at a slot with k = 7 gives M = 383."""
+    found = []
+
+    def damage(job, state, words):
+        for position in range(4, 32):
+            trial = state.copy()
+            words, slot = replace_code(job, trial, position, 0b001_1111111, 10)
+            if slot.k == 7:
+                found.append(position)
+                return words
+        raise AssertionError("no slot with k = 7 in the chunk")
+
+    stream, engine, group = code_error_case(6009, damage, 12, "M above 255",
+                                            content=lambda rng: [random_tile(rng) for _ in range(4)])
+    assert group.code_errors[0][1] == found[0]
+    return stream, engine
+
+
+def case_overrun():
+    """A chunk whose length names one word too few, so its codes run past the last word."""
+    def damage(job, state, words):
+        assert len(words) >= 2
+        return words[:-1]
+    stream, engine, group = code_error_case(6010, damage, 20, "code runs past the chunk")
+    return stream, engine
+
+
+# WORST CASE AND SMALL
+
+def case_worst():
+    """Pixels chosen for 12-bit codes, two groups per lane on four lanes."""
+    rng = random.Random(7001)
+    stream = Stream()
+    stream.config(0, 8, 2, separations(rng))
+    jobs = {lane: [Job(lane, 4 * (lane % 2), lane // 2, worst_group(rng)),
+                   Job(lane, 4 * (lane % 2), lane // 2, worst_group(rng))] for lane in range(LANES)}
+    stream.press(jobs)
+    engine = run_engine(stream)
+    check_lossless(engine, stream)
+    assert not engine.error
+    assert min(stream.chunk_lengths) == 6, "a chunk of the worst case is shorter than six words"
+    return stream, engine
+
+
+def case_flat():
+    """Flat tiles, so slot after slot lands in one context."""
+    rng = random.Random(7002)
+    stream = Stream()
+    stream.config(3, 8, 2, separations(rng))
+    jobs = {lane: [Job(lane, 4 * (lane % 2), lane // 2, flat_group([0, 255, 128, 17 * lane + 1]))]
+                for lane in range(LANES)}
+    stream.press(jobs)
+    engine = run_engine(stream)
+    check_lossless(engine, stream)
+    assert not engine.error
+    return stream, engine
+
+
+def case_small():
+    """One group on one lane, replayed by the bench after each reset."""
+    rng = random.Random(8001)
+    stream = Stream()
+    stream.config(0, 4, 1, separations(rng))
+    stream.press({0: [Job(2, 0, 0, contone_group(rng))]})
+    engine = run_engine(stream)
+    check_lossless(engine, stream)
+    assert not engine.error
+    return stream, engine
+
+# CASE TABLE
+
+# A case holds at most one status request that gets a reply, because whether an earlier reply
+# has left the output bus depends on the bench's backpressure. A second request is sent only
+# while a group ahead of the first is still open, where its drop is certain. The engine model
+# raises TimingDependent for anything else.
+
+CASES = [
+    ("workload", case_workload),
+    ("rot0", case_rot0),
+    ("rot90", case_rot90),
+    ("rot180", case_rot180),
+    ("rot270", case_rot270),
+    ("step", case_step),
+    ("share", case_share),
+    ("stalls", case_stalls),
+    ("late", case_late),
+    ("config", case_config),
+    ("status2", case_status2),
+    ("bad_kind", case_bad_kind),
+    ("bad_length", case_bad_length),
+    ("bad_lane", case_bad_lane),
+    ("no_group", case_no_group),
+    ("dup_start", case_dup_start),
+    ("early_last", case_early_last),
+    ("no_last", case_no_last),
+    ("zeros", case_zeros),
+    ("big_m", case_big_m),
+    ("overrun", case_overrun),
+    ("worst", case_worst),
+    ("flat", case_flat),
+    ("small", case_small),
+]
+
+
+# OUTPUT
+
+def cycle_estimate(stream, engine, beats):
+    """Lower bound in cycles: the input words with their gaps, the busiest lane, the output beats."""
+    words = sum(1 + idle for idle, _, _ in stream.words)
+    per_lane = {}
+    for group in engine_groups(engine):
+        per_lane[group.lane] = per_lane.get(group.lane, 0) + 1
+    decode = max(per_lane.values(), default=0) * GROUP_CYCLES
+    return max(words, decode, len(beats))
+
+
+def write_case(name, builder):
+    stream, engine = builder()
+    beats = engine.beats()
+    pixel_beats = sum(1 for beat in beats if not beat[0])
+
+    # The specification names the half of a row by its address, so a row whose two halves
+    # straddle the 2^24 wrap would have no certain order.
+    for group in engine_groups(engine):
+        raw = raw_addresses(group)
+        for tile in range(0, len(raw), 32):
+            for position in range(32):
+                if position & 4 == 0:
+                    assert (raw[tile + position] & ADDRESS_MASK) != ADDRESS_MASK, "row straddles the wrap"
+    title = "// generated by model/gen_cases.py, case %s\n" % name
+    folder = os.path.join(CASES_DIR, name)
+    os.makedirs(folder, exist_ok=True)
+
+    lines = []
+    for idle, last, data in stream.words:
+        assert 0 <= idle <= 255
+        lines.append("%020x" % (idle << 72 | last << 64 | data))
+    with open(os.path.join(folder, "input.hex"), "w") as handle:
+        handle.write(title + "\n".join(lines) + "\n")
+
+    lines = ["%024x" % (status << 89 | last << 88 | addr << 64 | data) for status, last, addr, data in beats]
+    with open(os.path.join(folder, "expect.hex"), "w") as handle:
+        handle.write(title + "\n".join(lines) + "\n")
+
+    meta = [len(stream.words), len(beats), int(engine.error), pixel_beats, LANES, 0, 0, 0]
+    with open(os.path.join(folder, "meta.hex"), "w") as handle:
+        handle.write(title + "\n".join("%08x" % value for value in meta) + "\n")
+
+    pixels = SLOTS * sum(1 for job in stream.jobs)
+    return {
+        "name": name,
+        "words": len(stream.words),
+        "beats": len(beats),
+        "pixel_beats": pixel_beats,
+        "error": int(engine.error),
+        "bpp": 64.0 * sum(stream.chunk_lengths) / pixels if pixels else 0.0,
+        "code": stream.bits / pixels if pixels else 0.0,
+        "notes": stream.notes,
+        "cycles": cycle_estimate(stream, engine, beats),
+    }
+
+
+def main(names):
+    chosen = [(name, builder) for name, builder in CASES if not names or name in names]
+    unknown = set(names) - {name for name, _ in CASES}
+    if unknown:
+        sys.exit("unknown case: " + ", ".join(sorted(unknown)))
+    print("%-11s %7s %7s %7s %5s %6s %6s %8s  %s" % ("case", "words", "beats", "pixel", "error", "bus",
+                                                     "code", "cycles", "notes"))
+    total = 0
+    for name, builder in chosen:
+        row = write_case(name, builder)
+        total += row["cycles"]
+        print("%-11s %7d %7d %7d %5d %6.2f %6.2f %8d  %s" % (
+            row["name"], row["words"], row["beats"], row["pixel_beats"], row["error"], row["bpp"],
+            row["code"], row["cycles"], row["notes"]))
+    print("cycles at least %d over %d cases" % (total, len(chosen)))
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
