@@ -1,0 +1,164 @@
+// Places rotated beats in the band and emits status replies in order.
+module band_placer #(
+  parameter int LANES      = 4,
+  parameter int DESC_WIDTH = 75
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+
+  // tiles and replies from the rotator
+  input  logic                  desc_valid,
+  output logic                  desc_ready,
+  input  logic [DESC_WIDTH-1:0] desc_data,
+  input  logic                  beat_valid,
+  output logic                  beat_ready,
+  input  logic [63:0]           beat_data,
+
+  // beats to the output skid buffer
+  output logic                  place_valid,
+  input  logic                  place_room,      // registered in the skid buffer
+  output logic [63:0]           place_data,
+  output logic [23:0]           place_addr,
+  output logic                  place_last,
+  output logic                  place_status,
+
+  output logic                  busy
+);
+
+  // DESCRIPTOR FIELDS
+  logic        desc_status;
+  logic [1:0]  desc_rotation;
+  logic [7:0]  desc_width;
+  logic [7:0]  desc_height;
+  logic [7:0]  desc_x;
+  logic [7:0]  desc_y;
+  logic [23:0] desc_base;
+  logic [15:0] desc_stride;
+
+  assign {desc_status, desc_rotation, desc_width, desc_height, desc_x, desc_y, desc_base, desc_stride} = desc_data;
+
+  // OUTPUT TILE POSITION
+  logic [7:0] out_x;
+  logic [7:0] out_y;
+
+  always_comb begin
+    case (desc_rotation)
+      2'd0:    begin out_x = desc_x;                      out_y = desc_y;                       end
+      2'd1:    begin out_x = desc_height - 8'd1 - desc_y; out_y = desc_x;                       end
+      2'd2:    begin out_x = desc_width - 8'd1 - desc_x;  out_y = desc_height - 8'd1 - desc_y;  end
+      default: begin out_x = desc_y;                      out_y = desc_width - 8'd1 - desc_x;   end
+    endcase
+  end
+
+  // FIRST ADDRESS
+  // base + 16 * out_y * stride + 2 * out_x, one multiplier bit per cycle while the
+  // previous tile drains
+  logic        multiply_valid;
+  logic        multiply_status;
+  logic [23:0] multiply_sum;
+  logic [23:0] multiply_step;
+  logic [7:0]  multiply_bits;
+  logic [15:0] multiply_stride;
+  logic [7:0]  multiply_tag;
+  logic [8:0]  multiply_offset;   // 2 * out_x, added in the first cycle
+  logic        multiply_done;
+  logic        emit_take;
+
+  assign desc_ready    = !multiply_valid;
+  assign multiply_done = multiply_valid && (multiply_bits == '0) && (multiply_offset == '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) multiply_valid <= 1'b0;
+    else if (desc_valid && desc_ready) multiply_valid <= 1'b1;
+    else if (emit_take) multiply_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_valid && desc_ready) begin
+      multiply_status <= desc_status;
+      multiply_sum    <= desc_base;
+      multiply_offset <= desc_status ? 9'd0 : {out_x, 1'b0};
+      multiply_step   <= {4'd0, desc_stride, 4'd0};
+      multiply_bits   <= desc_status ? 8'd0 : out_y;
+      multiply_stride <= desc_stride;
+      multiply_tag    <= desc_base[7:0];
+    end else if (multiply_offset != '0) begin
+      multiply_sum    <= multiply_sum + 24'(multiply_offset);
+      multiply_offset <= '0;
+    end else if (multiply_bits != '0) begin
+      if (multiply_bits[0]) multiply_sum <= multiply_sum + multiply_step;
+      multiply_step <= multiply_step << 1;
+      multiply_bits <= multiply_bits >> 1;
+    end
+  end
+
+  // EMIT STAGE
+  logic        emit_valid;
+  logic        emit_status;
+  logic [15:0] emit_stride;
+  logic [7:0]  emit_tag;
+  logic [23:0] quad_addr;
+  logic [23:0] row_addr;
+  logic [4:0]  beat_count;    // row group, half, row
+  logic        load;
+  logic        beat_fire;
+  logic        status_fire;
+  logic        emit_finish;
+
+  assign load        = !place_valid || place_room;
+  assign beat_ready  = emit_valid && !emit_status && load;
+  assign beat_fire   = beat_valid && beat_ready;
+  assign status_fire = emit_valid && emit_status && load;
+  assign emit_finish = status_fire || (beat_fire && beat_count == 5'd31);
+  assign emit_take   = multiply_done && (!emit_valid || emit_finish);
+
+  always_ff @(posedge clk) begin
+    if (rst) emit_valid <= 1'b0;
+    else if (emit_take) emit_valid <= 1'b1;
+    else if (emit_finish) emit_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit_take) begin
+      emit_status <= multiply_status;
+      emit_stride <= multiply_stride;
+      emit_tag    <= multiply_tag;
+      quad_addr   <= multiply_sum;
+      row_addr    <= multiply_sum;
+      beat_count  <= '0;
+    end else if (beat_fire) begin
+      beat_count <= beat_count + 1'b1;
+      if (beat_count[1:0] != 2'd3) begin
+        row_addr <= row_addr + 24'(emit_stride);
+      end else if (!beat_count[2]) begin
+        row_addr <= quad_addr;
+      end else begin
+        quad_addr <= quad_addr + {6'd0, emit_stride, 2'd0};
+        row_addr  <= quad_addr + {6'd0, emit_stride, 2'd0};
+      end
+    end
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (rst) place_valid <= 1'b0;
+    else if (load) place_valid <= beat_fire || status_fire;
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_fire) begin
+      place_status <= 1'b1;
+      place_last   <= 1'b1;
+      place_addr   <= '0;
+      place_data   <= {32'd0, emit_stride, 4'd0, 4'(LANES), emit_tag};
+    end else if (beat_fire) begin
+      place_status <= 1'b0;
+      place_last   <= (beat_count == 5'd31);
+      place_addr   <= row_addr + 24'(beat_count[2]);
+      place_data   <= beat_data;
+    end
+  end
+
+  assign busy = multiply_valid || emit_valid || place_valid;
+
+endmodule
