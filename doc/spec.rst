@@ -404,11 +404,12 @@ P1     context       Gradients from Ra and the row buffers, quantization, sign
                      merge and context index. The index drives the statistics
                      SRAM's read address (addr1) directly, so the read is latched
                      at the edge that ends P1. Median prediction. The index is
-                     compared with the write register's context and looks up its
-                     valid bit. The write register's word and both results are
-                     registered for P2.
-P2     statistics    SRAM read data, which arrives after the falling edge. Final
-                     select of bypass word, SRAM word or initial word, then k.
+                     compared with the write register's context, and the write
+                     register's word and the result are registered for P2.
+P2     statistics    Valid-bit lookup from the registered context while the SRAM
+                     reads. SRAM read data, which arrives after the falling edge.
+                     Final select of bypass word, SRAM word or initial word, then
+                     k.
 P3     residual      Bit unpacker (leading zeros, code, window advance).
                      Correction of Px by SIGN * C with clamp.
 P4     reconstruct   Unmap, reconstruction with modulo reduction, pixel to P1 and
@@ -432,8 +433,11 @@ The valid bits are 365 flops, one per context. A write by the write register
 sets the bit of its context, and all bits are cleared in one cycle when a group
 starts. The statistics SRAM is never initialized.
 
-P2 holds only the final select and k, because the read data arrives late in
-the cycle (see Timing budget). The unpacker's own loop (window, code length,
+P2 holds only the final select and k after the read data, because the data
+arrives late in the cycle (see Timing budget). The valid-bit lookup (365 to 1)
+runs from registered values in the first half of P2, in parallel with the SRAM
+access. A write that lands at the P1 to P2 edge sets a valid bit too late for
+this lookup, but that case is the bypass hit, which takes priority. The unpacker's own loop (window, code length,
 shift) closes in one cycle. Consecutive codes belong to different tiles, so the
 k of the next code never waits for the current one.
 

@@ -37,35 +37,31 @@ module band_placer #(
 
   assign {desc_status, desc_rotation, desc_width, desc_height, desc_x, desc_y, desc_base, desc_stride} = desc_data;
 
-  // OUTPUT TILE POSITION
-  logic [7:0] out_x;
-  logic [7:0] out_y;
+  // ADDRESS SUM
+  // The sum is split at bit 12 and both upper halves are formed at once, so no carry
+  // chain runs through all 24 bits
+  function automatic logic [23:0] address_sum(input logic [23:0] a, input logic [23:0] b);
+    logic [12:0] low;
+    logic [11:0] high;
+    logic [11:0] high_carry;
+    low        = {1'b0, a[11:0]} + {1'b0, b[11:0]};
+    high       = a[23:12] + b[23:12];
+    high_carry = a[23:12] + b[23:12] + 12'd1;
+    return {low[12] ? high_carry : high, low[11:0]};
+  endfunction
 
-  always_comb begin
-    case (desc_rotation)
-      2'd0:    begin out_x = desc_x;                      out_y = desc_y;                       end
-      2'd1:    begin out_x = desc_height - 8'd1 - desc_y; out_y = desc_x;                       end
-      2'd2:    begin out_x = desc_width - 8'd1 - desc_x;  out_y = desc_height - 8'd1 - desc_y;  end
-      default: begin out_x = desc_y;                      out_y = desc_width - 8'd1 - desc_x;   end
-    endcase
-  end
-
-  // FIRST ADDRESS
-  // base + 16 * out_y * stride + 2 * out_x, one multiplier bit per cycle while the
-  // previous tile drains
+  // DESCRIPTOR REGISTER
   logic        multiply_valid;
+  logic        multiply_prepare;   // tile position not yet turned into multiplier and offset
   logic        multiply_status;
-  logic [23:0] multiply_sum;
-  logic [23:0] multiply_step;
-  logic [7:0]  multiply_bits;
-  logic [15:0] multiply_stride;
-  logic [7:0]  multiply_tag;
-  logic [8:0]  multiply_offset;   // 2 * out_x, added in the first cycle
-  logic        multiply_done;
+  logic [1:0]  tile_rotation;
+  logic [7:0]  tile_width;
+  logic [7:0]  tile_height;
+  logic [7:0]  tile_x;
+  logic [7:0]  tile_y;
   logic        emit_take;
 
-  assign desc_ready    = !multiply_valid;
-  assign multiply_done = multiply_valid && (multiply_bits == '0) && (multiply_offset == '0);
+  assign desc_ready = !multiply_valid;
 
   always_ff @(posedge clk) begin
     if (rst) multiply_valid <= 1'b0;
@@ -75,18 +71,63 @@ module band_placer #(
 
   always_ff @(posedge clk) begin
     if (desc_valid && desc_ready) begin
+      tile_rotation <= desc_rotation;
+      tile_width    <= desc_width;
+      tile_height   <= desc_height;
+      tile_x        <= desc_x;
+      tile_y        <= desc_y;
+    end
+  end
+
+  // OUTPUT TILE POSITION
+  logic [7:0] out_x;
+  logic [7:0] out_y;
+
+  always_comb begin
+    case (tile_rotation)
+      2'd0:    begin out_x = tile_x;                      out_y = tile_y;                       end
+      2'd1:    begin out_x = tile_height - 8'd1 - tile_y; out_y = tile_x;                       end
+      2'd2:    begin out_x = tile_width - 8'd1 - tile_x;  out_y = tile_height - 8'd1 - tile_y;  end
+      default: begin out_x = tile_y;                      out_y = tile_width - 8'd1 - tile_x;   end
+    endcase
+  end
+
+  // FIRST ADDRESS
+  // base + 16 * out_y * stride + 2 * out_x, one multiplier bit per cycle while the
+  // previous tile drains
+  logic [23:0] multiply_sum;
+  logic [23:0] multiply_step;
+  logic [7:0]  multiply_bits;
+  logic [15:0] multiply_stride;
+  logic [7:0]  multiply_tag;
+  logic [8:0]  multiply_offset;   // 2 * out_x, added in the first cycle
+  logic        multiply_done;
+
+  assign multiply_done = multiply_valid && !multiply_prepare && (multiply_bits == '0) &&
+                         (multiply_offset == '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) multiply_prepare <= 1'b0;
+    else     multiply_prepare <= desc_valid && desc_ready && !desc_status;
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_valid && desc_ready) begin
       multiply_status <= desc_status;
       multiply_sum    <= desc_base;
-      multiply_offset <= desc_status ? 9'd0 : {out_x, 1'b0};
+      multiply_offset <= '0;
       multiply_step   <= {4'd0, desc_stride, 4'd0};
-      multiply_bits   <= desc_status ? 8'd0 : out_y;
+      multiply_bits   <= '0;
       multiply_stride <= desc_stride;
       multiply_tag    <= desc_base[7:0];
+    end else if (multiply_prepare) begin
+      multiply_offset <= {out_x, 1'b0};
+      multiply_bits   <= out_y;
     end else if (multiply_offset != '0) begin
-      multiply_sum    <= multiply_sum + 24'(multiply_offset);
+      multiply_sum    <= address_sum(multiply_sum, 24'(multiply_offset));
       multiply_offset <= '0;
     end else if (multiply_bits != '0) begin
-      if (multiply_bits[0]) multiply_sum <= multiply_sum + multiply_step;
+      if (multiply_bits[0]) multiply_sum <= address_sum(multiply_sum, multiply_step);
       multiply_step <= multiply_step << 1;
       multiply_bits <= multiply_bits >> 1;
     end
@@ -129,12 +170,12 @@ module band_placer #(
     end else if (beat_fire) begin
       beat_count <= beat_count + 1'b1;
       if (beat_count[1:0] != 2'd3) begin
-        row_addr <= row_addr + 24'(emit_stride);
+        row_addr <= address_sum(row_addr, 24'(emit_stride));
       end else if (!beat_count[2]) begin
         row_addr <= quad_addr;
       end else begin
-        quad_addr <= quad_addr + {6'd0, emit_stride, 2'd0};
-        row_addr  <= quad_addr + {6'd0, emit_stride, 2'd0};
+        quad_addr <= address_sum(quad_addr, {6'd0, emit_stride, 2'd0});
+        row_addr  <= address_sum(quad_addr, {6'd0, emit_stride, 2'd0});
       end
     end
   end
@@ -154,7 +195,7 @@ module band_placer #(
     end else if (beat_fire) begin
       place_status <= 1'b0;
       place_last   <= (beat_count == 5'd31);
-      place_addr   <= row_addr + 24'(beat_count[2]);
+      place_addr   <= address_sum(row_addr, 24'(beat_count[2]));
       place_data   <= beat_data;
     end
   end

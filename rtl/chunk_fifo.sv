@@ -26,8 +26,6 @@ module chunk_fifo #(
   logic          push;
   logic          take;
 
-  assign push_ready = (count != CW'(DEPTH));
-  assign head_valid = (count != '0);
   assign push = push_valid & push_ready;
   assign take = pop & head_valid;
 
@@ -47,7 +45,25 @@ module chunk_fifo #(
     end else begin
       if (push) write_ptr <= (write_ptr == PW'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
       if (take) read_ptr  <= (read_ptr  == PW'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
-      count <= count + CW'(push) - CW'(take);
+      if (push && !take)      count <= count + 1'b1;
+      else if (take && !push) count <= count - 1'b1;
+    end
+  end
+
+  // FLAGS
+  // Registered from the next count, so neither the parser nor the unpacker waits on the count
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_ready <= 1'b1;
+      head_valid <= 1'b0;
+    end else begin
+      if (push && !take) begin
+        push_ready <= (count != CW'(DEPTH - 1));
+        head_valid <= 1'b1;
+      end else if (take && !push) begin
+        push_ready <= 1'b1;
+        head_valid <= (count != CW'(1));
+      end
     end
   end
 

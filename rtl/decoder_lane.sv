@@ -37,7 +37,7 @@ module decoder_lane #(
   logic              p2_negative, p3_negative, p4_negative;
   logic [7:0]        p2_median, p3_median;
   logic [31:0]       p2_other_word;
-  logic              p2_use_memory;
+  logic              p2_bypass;
   logic [31:0]       p3_word, p4_word, w_word;
   logic [2:0]        p3_k;
   logic [7:0]        p4_prediction;
@@ -181,7 +181,6 @@ module decoder_lane #(
   logic        negative;
   logic [7:0]  median;
   logic        bypass_hit;
-  logic        seen;
 
   context_quantizer u_context_quantizer (
     .ra             (ra),
@@ -199,25 +198,9 @@ module decoder_lane #(
     else                           median = ra + rb - rc;
   end
 
-  // The bypass compare and the valid-bit lookup use the quantized values and not
-  // the index, so the index adder lies only on the path to the read address.
+  // The bypass compare uses the quantized values and not the index, so the index adder
+  // lies only on the path to the read address
   assign bypass_hit = w_valid & (w_triple == context_triple);
-
-  always_comb begin
-    logic [4:0] hot1;
-    logic [8:0] hot2, hot3;
-    for (int v = 0; v < 5; v++) hot1[v] = context_triple[10:8] == 3'(v);
-    for (int v = 0; v < 9; v++) begin
-      hot2[v] = context_triple[7:4] == 4'(v - 4);
-      hot3[v] = context_triple[3:0] == 4'(v - 4);
-    end
-    seen = 1'b0;
-    for (int q1 = 0; q1 < 5; q1++)
-      for (int q2 = -4; q2 < 5; q2++)
-        for (int q3 = -4; q3 < 5; q3++)
-          if (81 * q1 + 9 * q2 + q3 >= 0)
-            seen = seen | (context_seen[81 * q1 + 9 * q2 + q3] & hot1[q1] & hot2[q2 + 4] & hot3[q3 + 4]);
-  end
 
   // The write register moves on at this edge, so its word is copied here and not read in P2
   always_ff @(posedge gated_clk) begin
@@ -226,7 +209,7 @@ module decoder_lane #(
     p2_median     <= median;
     p2_other_word <= bypass_hit ? w_word : INITIAL_WORD;
     p2_triple     <= context_triple;
-    p2_use_memory <= ~bypass_hit & seen;
+    p2_bypass     <= bypass_hit;
   end
 
   // STATISTICS MEMORY
@@ -265,12 +248,35 @@ module decoder_lane #(
     end
   endfunction
 
+  // The valid bit is looked up in P2 from registered values, so it is ready long before the
+  // read data. The write of slot n - 4 that lands at the P1 to P2 edge is covered by the bypass.
+  logic seen;
+  logic use_memory;
+
+  always_comb begin
+    logic [4:0] hot1;
+    logic [8:0] hot2, hot3;
+    for (int v = 0; v < 5; v++) hot1[v] = p2_triple[10:8] == 3'(v);
+    for (int v = 0; v < 9; v++) begin
+      hot2[v] = p2_triple[7:4] == 4'(v - 4);
+      hot3[v] = p2_triple[3:0] == 4'(v - 4);
+    end
+    seen = 1'b0;
+    for (int q1 = 0; q1 < 5; q1++)
+      for (int q2 = -4; q2 < 5; q2++)
+        for (int q3 = -4; q3 < 5; q3++)
+          if (81 * q1 + 9 * q2 + q3 >= 0)
+            seen = seen | (context_seen[81 * q1 + 9 * q2 + q3] & hot1[q1] & hot2[q2 + 4] & hot3[q3 + 4]);
+  end
+
+  assign use_memory = ~p2_bypass & seen;
+
   logic [31:0] word;
   logic [2:0]  k;
 
-  assign word = p2_use_memory ? read_word : p2_other_word;
-  assign k    = p2_use_memory ? golomb_k(read_word[12:0], read_word[31:27])
-                              : golomb_k(p2_other_word[12:0], p2_other_word[31:27]);
+  assign word = use_memory ? read_word : p2_other_word;
+  assign k    = use_memory ? golomb_k(read_word[12:0], read_word[31:27])
+                           : golomb_k(p2_other_word[12:0], p2_other_word[31:27]);
 
   always_ff @(posedge gated_clk) begin
     p3_context  <= p2_context;

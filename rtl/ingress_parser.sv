@@ -93,6 +93,13 @@ module ingress_parser #(
   assign header_ok = (mode == HEADER) && length_ok;
   assign take      = word_valid && word_ready;
 
+  logic [LANES-1:0] header_lane;
+
+  always_comb begin
+    header_lane = '0;
+    header_lane[lane[LW-1:0]] = lane_ok;
+  end
+
   // A chunk header that carries in_last sends one zero word to its lane, which decodes the
   // chunk as a code error with every slot at M = 0, as for a chunk that runs out of bits.
   logic empty_chunk;
@@ -100,21 +107,25 @@ module ingress_parser #(
   logic start_accept;
   logic chunk_accept;
 
+  // Configuration words and group starts never wait on a lane word, so their loads are
+  // decoded from word_valid and the header alone, away from word_ready
+  logic config_header;
+  logic config_word;
+  logic start_header;
+
+  assign config_header = (mode == HEADER) && (kind == KIND_CONFIG) && (length == 4'd4);
+  assign config_word   = word_valid && (mode == CONFIG);
+  assign start_header  = (mode == HEADER) && (kind == KIND_START) && (length == 4'd0) && lane_ok && !lane_open;
+
   assign empty_chunk   = header_ok && (kind == KIND_CHUNK) && word_last;
   assign status_accept = take && header_ok && (kind == KIND_STATUS) && !status_outstanding;
-  assign start_accept  = take && header_ok && (kind == KIND_START);
+  assign start_accept  = word_valid && start_header && ((header_lane & lane_start_ready) != '0);
   assign chunk_accept  = take && header_ok && (kind == KIND_CHUNK);
 
   // LANE WORDS
-  logic [LANES-1:0] header_lane;
   logic             start_blocked;
   logic [LANES-1:0] lane_select;
   logic             to_lane;
-
-  always_comb begin
-    header_lane = '0;
-    header_lane[lane[LW-1:0]] = lane_ok;
-  end
 
   always_comb begin
     lane_select = '0;
@@ -211,15 +222,17 @@ module ingress_parser #(
         base[s]   <= '0;
         stride[s] <= '0;
       end
-    end else if (take) begin
-      if (header_ok && kind == KIND_CONFIG) begin
+    end else begin
+      if (word_valid && config_header) begin
         rotation    <= word_data[1:0];
         band_width  <= word_data[15:8];
         band_height <= word_data[23:16];
       end
-      if (mode == CONFIG) begin
-        base[config_index]   <= word_data[23:0];
-        stride[config_index] <= word_data[47:32];
+      for (int i = 0; i < 4; i++) begin
+        if (config_word && config_index == 2'(i)) begin
+          base[i]   <= word_data[23:0];
+          stride[i] <= word_data[47:32];
+        end
       end
     end
   end
@@ -249,7 +262,11 @@ module ingress_parser #(
       group_count        <= '0;
       status_outstanding <= 1'b0;
     end else begin
-      if (start_accept) group_count <= group_count + 1'b1;
+      // The count steps in two bytes to keep the carry chain short
+      if (start_accept) begin
+        group_count[7:0] <= group_count[7:0] + 1'b1;
+        if (group_count[7:0] == 8'hff) group_count[15:8] <= group_count[15:8] + 1'b1;
+      end
       if (status_accept) status_outstanding <= 1'b1;
       else if (status_sent) status_outstanding <= 1'b0;
     end

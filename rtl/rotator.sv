@@ -37,7 +37,9 @@ module rotator #(
   output logic                   busy
 );
 
-  localparam int LW = ADDR_W - 7;   // lane bits of a bank address
+  localparam int SETS = (LANES <= 4) ? 2 : 1;   // tile sets per lane
+  localparam int LW   = $clog2(LANES);
+  localparam int SW   = $clog2(2 * LANES);
 
   // TOKEN FIELDS
   logic        token_status;
@@ -65,19 +67,24 @@ module rotator #(
     RELEASE  = 3'd4
   } state_t;
 
-  state_t           state;
-  logic [1:0]       tile;
-  logic [3:0]       read_count;     // block pair row, half, second block
-  logic [LANES-1:0] rotator_set;
+  state_t             state;
+  logic [1:0]         tile;
+  logic [3:0]         read_count;     // block pair row, half, second block
+  logic [LANES-1:0]   rotator_set;
+  logic [2*LANES-1:0] releasing;      // released, and full not yet cleared by the writer
 
   logic       lane_set;
+  logic [SW-1:0] set_index;
+  logic [4:0] slot;
   logic [8:0] column;
   logic       in_band;
   logic       issue_valid;
   logic       issue_take;
   logic       advance;
 
-  assign lane_set = rotator_set[token_lane[$clog2(LANES)-1:0]];
+  assign lane_set  = rotator_set[token_lane[LW-1:0]];
+  assign set_index = SW'(2 * int'(token_lane) + int'(lane_set));
+  assign slot      = 5'((int'(token_lane) * SETS + int'(lane_set)) * 4 + int'(tile));
   assign column   = 9'(tile_x) + 9'(tile);
   assign in_band   = (column < 9'(band_width)) && (tile_y < band_height);
 
@@ -107,7 +114,7 @@ module rotator #(
           if (token_valid && !token_status) state <= WAIT_SET;
         end
         WAIT_SET: begin
-          if (full[2*token_lane + 3'(lane_set)]) state <= TILE;
+          if (full[set_index] && !releasing[set_index]) state <= TILE;
         end
         TILE: begin
           read_count <= '0;
@@ -129,11 +136,23 @@ module rotator #(
         end
         default: begin
           if (issue_take) begin
-            rotator_set[token_lane[$clog2(LANES)-1:0]] <= ~lane_set;
+            if (SETS == 2) rotator_set[token_lane[LW-1:0]] <= ~lane_set;
             state <= IDLE;
           end
         end
       endcase
+    end
+  end
+
+  // With one set per lane the next group of a lane waits on the same full bit, which the
+  // writer clears a few cycles after the release, so the rotator masks it until then.
+  always_ff @(posedge clk) begin
+    if (rst) releasing <= '0;
+    else begin
+      for (int i = 0; i < 2 * LANES; i++) begin
+        if (!full[i]) releasing[i] <= 1'b0;
+      end
+      if (state == RELEASE && issue_take) releasing[set_index] <= 1'b1;
     end
   end
 
@@ -172,11 +191,15 @@ module rotator #(
   logic       s1_second;
   logic [1:0] s1_column;
   logic [1:0] s1_rotation;
+  logic       held;        // second_block holds the rest of a pair's beats
   logic [1:0] beat_row;
   logic       beat_fire;
 
+  // Block A waits in the bank outputs until the previous pair's last beat has left, and
+  // block B leaves them with its first beat
   assign beat_fire = beat_valid && beat_ready;
-  assign advance   = !s1_read || !s1_second || (beat_fire && beat_row == 2'd3);
+  assign advance   = !s1_read ||
+                     (s1_second ? (!held && beat_fire) : (!held || (beat_fire && beat_row == 2'd3)));
 
   assign gate_enable = rst || (advance && (issue_valid || s0_valid || s1_read));
 
@@ -210,7 +233,7 @@ module rotator #(
       s0_lane     <= token_lane;
       s0_set      <= lane_set;
       for (int b = 0; b < 4; b++) begin
-        read_addr[ADDR_W*b +: ADDR_W] <= {LW'(token_lane), lane_set, tile, block_row, 2'(b) - block_column};
+        read_addr[ADDR_W*b +: ADDR_W] <= {slot, block_row, 2'(b) - block_column};
       end
     end
     s1_second   <= s0_second;
@@ -256,7 +279,13 @@ module rotator #(
   endfunction
 
   // BEAT STAGE
-  logic [31:0] first_block [4];   // output rows of the lower-address block
+  // The first beat of a pair comes straight from the banks while block B is registered, so
+  // the read pipeline can fetch the next pair during the other three beats.
+  logic [31:0] first_block [4];    // output rows of the lower-address block
+  logic [31:0] second_block [4];   // output rows of the higher-address block
+  logic        pair_fire;
+
+  assign pair_fire = s1_read && s1_second && !held && beat_fire;
 
   always_ff @(posedge clk) begin
     if (s1_read && !s1_second && advance) begin
@@ -265,13 +294,26 @@ module rotator #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) beat_row <= '0;
-    else if (beat_fire) beat_row <= beat_row + 1'b1;
+    if (pair_fire) begin
+      for (int j = 0; j < 4; j++) second_block[j] <= output_row(read_data, s1_column, s1_rotation, 2'(j));
+    end
   end
 
-  assign beat_valid = s1_read && s1_second;
-  assign beat_data  = {output_row(read_data, s1_column, s1_rotation, beat_row), first_block[beat_row]};
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held     <= 1'b0;
+      beat_row <= '0;
+    end else if (beat_fire) begin
+      beat_row <= beat_row + 1'b1;
+      if (pair_fire) held <= 1'b1;
+      else if (beat_row == 2'd3) held <= 1'b0;
+    end
+  end
 
-  assign busy = (state != IDLE) || s0_valid || s1_read;
+  assign beat_valid = held || (s1_read && s1_second);
+  assign beat_data  = held ? {second_block[beat_row], first_block[beat_row]}
+                           : {output_row(read_data, s1_column, s1_rotation, 2'd0), first_block[0]};
+
+  assign busy = (state != IDLE) || s0_valid || s1_read || held;
 
 endmodule

@@ -29,8 +29,7 @@ module tile_engine #(
 
   localparam int TOKEN_WIDTH = 78;
   localparam int DESC_WIDTH  = 75;
-  localparam int SLOT_BITS   = $clog2(8 * LANES);
-  localparam int ADDR_W      = SLOT_BITS + 4;
+  localparam int ADDR_W      = 9;    // 32 tile slots of 16 rows at every lane count
 
   // RESET
   logic rst;
@@ -287,8 +286,7 @@ module tile_engine #(
   logic idle_now;
 
   assign idle_now = !word_valid && !packet_active && !group_open && (lane_busy == '0) && !writer_busy &&
-                    !token_valid && !rotator_busy && !placer_busy && !status_outstanding && !out_valid &&
-                    place_room;
+                    !token_valid && !rotator_busy && !placer_busy && !status_outstanding && !out_valid;
 
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin

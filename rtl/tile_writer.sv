@@ -28,6 +28,7 @@ module tile_writer #(
 );
 
   localparam int LW    = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam int SETS  = (LANES <= 4) ? 2 : 1;   // tile sets per lane
   localparam int DEPTH = 4;
   localparam int EW    = 1 + 2 + 4 + 2 + 32;   // set, tile, row, word, data
 
@@ -100,7 +101,7 @@ module tile_writer #(
         pixel_set[l]      <= 1'b0;
         next_completes[l] <= 1'b0;
       end else if (accept[l]) begin
-        if (last_pixel[l]) pixel_set[l] <= ~pixel_set[l];
+        if (last_pixel[l] && SETS == 2) pixel_set[l] <= ~pixel_set[l];
         next_completes[l] <= (tile == 2'd3) ? (index[1:0] == 2'd2) : (index[1:0] == 2'd3);
       end
     end
@@ -151,9 +152,9 @@ module tile_writer #(
       if (grant_valid[b]) begin
         logic [EW-1:0] entry;
         entry = head[grant_lane[b]];
-        // address 16 * slot + row, slot = 8 * lane + 4 * set + tile
-        bank_write_addr[ADDR_W*b +: ADDR_W] <= {(ADDR_W-7)'(grant_lane[b]), entry[EW-1], entry[EW-2 -: 2],
-                                               entry[EW-4 -: 4]};
+        // address 16 * slot + row, slot = 4 * (SETS * lane + set) + tile
+        bank_write_addr[ADDR_W*b +: ADDR_W] <= {5'((int'(grant_lane[b]) * SETS + int'(entry[EW-1])) * 4 +
+                                                   int'(entry[EW-2 -: 2])), entry[EW-4 -: 4]};
         bank_write_data[32*b +: 32] <= entry[31:0];
       end
     end
@@ -178,10 +179,26 @@ module tile_writer #(
     else     full <= full_next;
   end
 
+  // A set is closed from its last pixel until its last word is written, and full after that
+  logic [2*LANES-1:0] closed;
+
+  always_ff @(posedge clk) begin
+    if (rst) closed <= '0;
+    else begin
+      for (int l = 0; l < LANES; l++) begin
+        if (last_pixel[l]) closed[2*l + int'(pixel_set[l])] <= 1'b1;
+      end
+      for (int i = 0; i < 2 * LANES; i++) begin
+        if (full_next[i]) closed[i] <= 1'b0;
+      end
+    end
+  end
+
   // PIXEL READY
   // Registered. The lane may send its next pixel when its set is free and, for a pixel that
   // closes a word, the burst queue has room. This cycle's pops are left out to keep the
-  // arbitration off this path, and a set that the lane has just left cannot be its next one.
+  // arbitration off this path. With two sets a set that the lane has just left cannot be its
+  // next one, and with one set the closed bit holds the lane until the rotator has read it.
   always_ff @(posedge clk) begin
     if (rst) pix_ready <= '0;
     else begin
@@ -190,8 +207,9 @@ module tile_writer #(
         logic       set_held;
         logic       completes_next;
         logic [2:0] count_next;
-        set_next       = last_pixel[l] ? ~pixel_set[l] : pixel_set[l];
-        set_held       = full[2*l + int'(set_next)] &&
+        set_next       = (last_pixel[l] && SETS == 2) ? ~pixel_set[l] : pixel_set[l];
+        set_held       = (full[2*l + int'(set_next)] || closed[2*l + int'(set_next)] ||
+                          (last_pixel[l] && set_next == pixel_set[l])) &&
                          !(release_valid && int'(release_lane) == l && release_set == set_next);
         completes_next = accept[l] ? ((pix_tile[2*l +: 2] == 2'd3) ? (pix_index[8*l +: 2] == 2'd2)
                                                                    : (pix_index[8*l +: 2] == 2'd3))

@@ -15,21 +15,43 @@ module token_queue #(
   output logic [WIDTH-1:0] head_data
 );
 
-  localparam int PW = $clog2(DEPTH);
-  localparam int CW = $clog2(DEPTH + 1);
+  // The input and head registers hold one entry each, and the array holds the rest
+  localparam int ARRAY = DEPTH - 1;
+  localparam int PW    = $clog2(ARRAY);
+  localparam int CW    = $clog2(ARRAY + 1);
 
-  logic [WIDTH-1:0] entry [DEPTH];
+  // INPUT REGISTER
+  // The parser's push and token are registered, so the entry loads start at flops
+  logic             input_valid;
+  logic [WIDTH-1:0] input_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) input_valid <= 1'b0;
+    else     input_valid <= push;
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) input_data <= push_data;
+  end
+
+  // STORAGE
+  logic [WIDTH-1:0] entry [ARRAY];
   logic [PW-1:0]    write_ptr;
   logic [PW-1:0]    read_ptr;
   logic [CW-1:0]    count;
+  logic             head_free;
+  logic             bypass;
+  logic             store;
+  logic             fetch;
 
-  assign full       = (count == CW'(DEPTH));
-  assign head_valid = (count != '0);
-  assign head_data  = entry[read_ptr];
+  assign head_free = !head_valid || pop;
+  assign fetch     = head_free && (count != '0);
+  assign bypass    = head_free && (count == '0) && input_valid;
+  assign store     = input_valid && !bypass;
+  assign full      = (count == CW'(ARRAY));
 
-  // STORAGE
   always_ff @(posedge clk) begin
-    if (push) entry[write_ptr] <= push_data;
+    if (store) entry[write_ptr] <= input_data;
   end
 
   // POINTERS
@@ -39,16 +61,28 @@ module token_queue #(
       read_ptr  <= '0;
       count     <= '0;
     end else begin
-      if (push) write_ptr <= (write_ptr == PW'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
-      if (pop)  read_ptr  <= (read_ptr == PW'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
-      count <= count + CW'(push) - CW'(pop);
+      if (store) write_ptr <= (write_ptr == PW'(ARRAY - 1)) ? '0 : write_ptr + 1'b1;
+      if (fetch) read_ptr  <= (read_ptr == PW'(ARRAY - 1)) ? '0 : read_ptr + 1'b1;
+      if (store && !fetch)      count <= count + 1'b1;
+      else if (fetch && !store) count <= count - 1'b1;
     end
+  end
+
+  // HEAD REGISTER
+  always_ff @(posedge clk) begin
+    if (rst) head_valid <= 1'b0;
+    else if (head_free) head_valid <= fetch || bypass;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch) head_data <= entry[read_ptr];
+    else if (bypass) head_data <= input_data;
   end
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst) begin
-      no_overflow: assert (!(push && full && !pop));
+      no_overflow: assert (!(store && full && !fetch));
       no_underflow: assert (!(pop && !head_valid));
     end
   end
