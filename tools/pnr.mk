@@ -1,0 +1,2 @@
+PNR_THREADS ?= 8
+PNR_RUN = laypnr -exit -no_splash -threads $(PNR_THREADS)
