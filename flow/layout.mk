@@ -1,0 +1,131 @@
+# LAYOUT STAGES
+# Each stage reads the database of the one before and writes its own .odb
+# and .def under $(PNR_DIR). A stage runs again only when the hash of its
+# inputs, which includes the stamp of the stage before, has changed.
+
+PYTHON        ?= python3
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+PNR_DIR       ?= $(BUILD)/pnr
+PNR_REVB_DIR  ?= $(BUILD)/pnr_revb
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF      ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+SC_LEF        ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+
+PLACED_DEF     := $(PNR_DIR)/2_2_scan_stitch.def
+PLACED_NETLIST := $(PNR_DIR)/2_2_scan_stitch.v
+DETAILED_DEF   := $(PNR_DIR)/3_1_place_detail.def
+LAYOUT_PICTURE := doc/layout_placed.png
+
+FLOW_COMMON := flow/common.tcl flow/settings.tcl
+KIT_VIEWS   := $(SRAM_LEF) $(SRAM_LIB)
+
+export DESIGN_NAME     = $(TOP)
+export PLATFORM_DIR
+export TECH_LEF
+export SC_LEF
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export LIB_FILES       = $(SC_LIB_SLOW) $(SRAM_LIB)
+export SDC_FILE        = $(FLOW_SDC)
+export NETLIST         = $(SYNTH_NETLIST)
+export BASE_RESULTS_DIR = $(PNR_DIR)
+
+# A constraint that matches nothing is only a warning to the timer.
+UNMATCHED := \[WARNING STA-0(36[0-9]|471)\]
+
+# $(call pnr_stage,NAME,SCRIPT,INPUTS,RESULTS,STAMP BEFORE,VARIABLES)
+define pnr_stage
+	@mkdir -p $(4)
+	@hash=$$( { cat $(2) $(FLOW_COMMON) $(3) $(5); echo "$(LIB_FILES) $(ADDITIONAL_LEFS) $(SDC_FILE) $(6)"; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(4)/$(1).odb ] && [ "$$(cat $(4)/$(1).stamp 2>/dev/null)" = "$$hash" ]; then \
+	    echo "$(1): up to date"; \
+	else \
+	    rm -f $(4)/$(1).stamp; \
+	    echo "$(1): running $(2)"; \
+	    if ! RESULTS_DIR=$(4) $(6) $(PNR_RUN) $(2) > $(4)/$(1).log 2>&1; then \
+	        tail -n 30 $(4)/$(1).log; echo "$(1): failed, see $(4)/$(1).log"; exit 1; \
+	    fi; \
+	    if grep -E '$(UNMATCHED)' $(4)/$(1).log; then \
+	        echo "$(1): a constraint matches nothing"; exit 1; \
+	    fi; \
+	    echo $$hash > $(4)/$(1).stamp; \
+	fi
+endef
+
+.PHONY: floorplan place-global place check-floorplan layout-picture revb-trial
+
+# FLOORPLAN
+$(PNR_DIR)/1_1_floorplan.stamp: FORCE $(SYNTH_NETLIST) $(KIT_VIEWS)
+	@mkdir -p $(PNR_DIR)
+	$(PYTHON) flow/floorplan.py --settings flow/settings.tcl --netlist $(SYNTH_NETLIST) \
+	    --lef $(SC_LEF) $(SRAM_LEF) --pins pins/north_rev_a.txt --out $(PNR_DIR)/floorplan_numbers.tcl
+	$(call pnr_stage,1_1_floorplan,flow/floorplan.tcl,$(PNR_DIR)/floorplan_numbers.tcl $(SYNTH_NETLIST) $(FLOW_SDC) $(KIT_VIEWS),$(PNR_DIR),)
+
+$(PNR_DIR)/1_2_scan_swap.stamp: $(PNR_DIR)/1_1_floorplan.stamp FORCE
+	$(call pnr_stage,1_2_scan_swap,flow/scan_swap.tcl,,$(PNR_DIR),$<)
+
+$(PNR_DIR)/1_3_pdn.stamp: $(PNR_DIR)/1_2_scan_swap.stamp FORCE
+	$(call pnr_stage,1_3_pdn,flow/pdn.tcl,,$(PNR_DIR),$<)
+
+floorplan: $(PNR_DIR)/1_3_pdn.stamp
+
+# GLOBAL PLACEMENT AND SCAN CHAINS
+$(PNR_DIR)/2_1_place_global.stamp: $(PNR_DIR)/1_3_pdn.stamp FORCE
+	$(call pnr_stage,2_1_place_global,flow/place_global.tcl,,$(PNR_DIR),$<)
+
+$(PNR_DIR)/2_2_scan_stitch.stamp: $(PNR_DIR)/2_1_place_global.stamp FORCE
+	$(call pnr_stage,2_2_scan_stitch,flow/scan_stitch.tcl,,$(PNR_DIR),$<)
+
+place-global: $(PNR_DIR)/2_2_scan_stitch.stamp
+
+# DETAILED PLACEMENT
+$(PNR_DIR)/3_1_place_detail.stamp: $(PNR_DIR)/2_2_scan_stitch.stamp FORCE
+	$(call pnr_stage,3_1_place_detail,flow/place_detail.tcl,,$(PNR_DIR),$<)
+
+place: $(PNR_DIR)/3_1_place_detail.stamp
+
+# CHECKS AND PICTURE
+check-floorplan: $(PNR_DIR)/2_2_scan_stitch.stamp
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl \
+	    --pins pins/north_rev_a.txt --lef $(SC_LEF) $(SRAM_LEF)
+
+layout-picture: $(PNR_DIR)/3_1_place_detail.stamp
+	$(KLAYOUT_PYTHON) flow/draw_layout.py --def $(DETAILED_DEF) --lef $(SC_LEF) $(SRAM_LEF) --out $(LAYOUT_PICTURE)
+
+# REVISION B TRIAL
+# The out_* pins move to the east third, once on a copy of the revision A
+# floorplan, which is then placed and routed globally, and once on the placed
+# revision A design, as the ECO will find it.
+REVB_NUMBERS = $(PYTHON) flow/floorplan.py --settings flow/settings.tcl --netlist $(SYNTH_NETLIST) \
+    --lef $(SC_LEF) $(SRAM_LEF) --pins pins/north_rev_b.txt --out $(1)/floorplan_numbers.tcl
+
+$(PNR_REVB_DIR)/1_3_pdn.stamp: $(PNR_DIR)/1_3_pdn.stamp FORCE
+	@mkdir -p $(PNR_REVB_DIR)
+	$(call REVB_NUMBERS,$(PNR_REVB_DIR))
+	$(call pnr_stage,1_3_pdn,flow/pins_revb.tcl,$(PNR_REVB_DIR)/floorplan_numbers.tcl,$(PNR_REVB_DIR),$<,PIN_STAGE=1_3_pdn)
+
+$(PNR_REVB_DIR)/2_1_place_global.stamp: $(PNR_REVB_DIR)/1_3_pdn.stamp FORCE
+	$(call pnr_stage,2_1_place_global,flow/place_global.tcl,,$(PNR_REVB_DIR),$<)
+
+$(PNR_REVB_DIR)/2_2_scan_stitch.stamp: $(PNR_REVB_DIR)/2_1_place_global.stamp FORCE
+	$(call pnr_stage,2_2_scan_stitch,flow/scan_stitch.tcl,,$(PNR_REVB_DIR),$<)
+
+$(PNR_REVB_DIR)/3_1_place_detail.stamp: $(PNR_REVB_DIR)/2_2_scan_stitch.stamp FORCE
+	$(call pnr_stage,3_1_place_detail,flow/place_detail.tcl,,$(PNR_REVB_DIR),$<)
+
+$(PNR_REVB_DIR)/3_2_global_route.stamp: $(PNR_REVB_DIR)/3_1_place_detail.stamp FORCE
+	$(call pnr_stage,3_2_global_route,flow/route_global.tcl,,$(PNR_REVB_DIR),$<)
+
+$(PNR_REVB_DIR)/placed/3_1_place_detail.stamp: $(PNR_DIR)/3_1_place_detail.stamp FORCE
+	@mkdir -p $(PNR_REVB_DIR)/placed
+	$(call REVB_NUMBERS,$(PNR_REVB_DIR)/placed)
+	$(call pnr_stage,3_1_place_detail,flow/pins_revb.tcl,$(PNR_REVB_DIR)/placed/floorplan_numbers.tcl,$(PNR_REVB_DIR)/placed,$<,PIN_STAGE=3_1_place_detail)
+
+$(PNR_REVB_DIR)/placed/3_2_global_route.stamp: $(PNR_REVB_DIR)/placed/3_1_place_detail.stamp FORCE
+	$(call pnr_stage,3_2_global_route,flow/route_global.tcl,,$(PNR_REVB_DIR)/placed,$<)
+
+revb-trial: $(PNR_REVB_DIR)/3_2_global_route.stamp $(PNR_REVB_DIR)/placed/3_2_global_route.stamp
+	@echo "revision B placed from the floorplan:"; cat $(PNR_REVB_DIR)/overflow.rpt
+	@echo "revision B pins on the placed revision A design:"; cat $(PNR_REVB_DIR)/placed/overflow.rpt
+
+.PHONY: FORCE
+FORCE:

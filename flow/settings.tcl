@@ -1,0 +1,82 @@
+# FLOORPLAN
+set CORE_UTILIZATION   45.0        ;# cells, taps and macros over the core, percent
+set CORE_ASPECT        2.0         ;# width over height, long side north
+set DIE_MARGIN_X       20.24       ;# 44 sites
+set DIE_MARGIN_Y       19.04       ;# 7 rows
+set SITE               unithd
+set NORTH_BAND         200.0       ;# macro-free band along the north edge
+set BANK_CHANNEL       200.0       ;# rotator channel between the bank rows
+set LANE_CHANNEL       60.0        ;# between L0 and L1, and L2 and L3, for the clock
+set MACRO_GAP          60.0        ;# least channel between any two macros
+set BANK_GAP           120.0       ;# between the bank columns, for the buses to the north band
+set MACRO_HALO         6.0         ;# rows cut back around each macro
+set GCELL_PITCH        6.9         ;# global route grid, 15 met2 tracks
+set MACRO_TOP_OFFSET   0.8         ;# macro top edge above a grid line
+set SOFT_BLOCK_EAST    1           ;# east third of the north band, revision A
+set WRITER_DEPTH       300.0       ;# tile writer region under the lower banks
+set LANE_REGIONS       0           ;# lanes held beside their SRAMs, off because the strips overflowed
+
+# Orientation of each SRAM by role, port 1 toward its reader
+set MACRO_ORIENT {L0 R0 L1 R0 L2 MY L3 MY B0 MX B1 R180 B2 R0 B3 MY}
+
+# PINS
+set PIN_LAYER_NORTH    met2
+set PIN_LAYER_WEST     met3
+set PIN_DEPTH          2.0
+
+# TAPS
+set TAP_CELL           sky130_fd_sc_hd__tapvpwrvgnd_1
+set TAP_DISTANCE       14
+
+# POWER GRID
+set POWER_NET          VPWR
+set GROUND_NET         VGND
+set RAIL_WIDTH         0.48
+set STRAP4_WIDTH       1.6
+set STRAP4_PITCH       80.96       ;# 88 met4 tracks, a pair of straps
+set STRAP5_WIDTH       3.2
+set STRAP5_PITCH       54.4        ;# 16 met5 tracks, a pair of straps
+
+# SCAN
+set SCAN_CHAINS        8
+set SCAN_ENABLE        scan_en
+set SCAN_PORT_BUFFER   sky130_fd_sc_hd__buf_2
+set SCAN_TREE_BUFFER   sky130_fd_sc_hd__buf_8
+set SCAN_LEAF_BUFFER   sky130_fd_sc_hd__buf_4
+set SCAN_LEAF_FANOUT   32          ;# scan enable pins per leaf buffer
+set SCAN_TREE_FANOUT   12          ;# buffers per buffer above the leaves
+set SCAN_NOT_LAST      {*u_reset_sync.stage?0?*}
+set SCAN_MAP {
+    dfxtp  sdfxtp
+    dfrtp  sdfrtp
+    dfstp  sdfstp
+    dfxbp  sdfxbp
+    dfrbp  sdfrbp
+    dfbbp  sdfbbp
+    dfsbp  sdfsbp
+    dfrtn  sdfrtn
+    dfbbn  sdfbbn
+    edfxbp sedfxbp
+    edfxtp sedfxtp
+}
+
+# PLACEMENT
+set SIGNAL_LAYERS      met1-met4
+set CLOCK_LAYERS       met3-met4
+set PLACE_DENSITY      0.50
+set PLACE_SEED         1
+set DONT_USE           {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
+set PLACE_PADDING      {sky130_fd_sc_hd__conb_1 1}
+
+# GLOBAL ROUTE
+set LAYER_ADJUST       {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set UNBUILT_CLOCK_FANOUT 1000      ;# nets left out of a global route before the tree
+
+# REPORTS
+# Paths of the specification's timing budget, as report_checks options on pins or cells
+set REPORT_PATHS {
+    P1_context_to_addr1  {-to gen_lane*u_macro/addr1*}
+    P2_dout1_to_k        {-through gen_lane*u_macro/dout1*}
+    unpacker_loop        {-from gen_lane*u_code_unpacker.ptr* -to gen_lane*u_code_unpacker.ptr*}
+    rotator_bank_read    {-through u_tile_buffer*u_macro/dout1*}
+}
