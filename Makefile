@@ -1,0 +1,172 @@
+TOP := tile_engine
+LANES ?= 4
+THREADS ?= 4
+BUILD := build
+$(shell mkdir -p $(BUILD))
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+.DEFAULT_GOAL := all
+.PHONY: all lint bench kit synth lanes equivalence ci ci-signoff ci-equivalence ci-early signoff FORCE
+FORCE:
+
+# DESIGN
+design_field = $(shell python3 -c 'import json, sys; d = json.load(open("design.json")); print(*eval(sys.argv[1], {"d": d}))' '$(1)')
+RTL_FILES := $(call design_field,d["files"])
+BENCH_TOP := $(call design_field,[d["bench"]["top"]])
+BENCH_FILES := $(call design_field,d["bench"]["files"])
+BENCH_PERIOD_NS := $(call design_field,[d["clocks"][0]["period_ns"]])
+UNITS := ingress_parser decoder_lane tile_writer tile_buffer rotator band_placer
+SCAN_OUTPUTS := scan_out
+# Only scan_en is held for equivalence. test_mode is an RTL port in both designs, and holding it leaves
+# the reset synchronizer's bypass multiplexer as logic that cancels on the asynchronous clears.
+SCAN_HELD := scan_en
+
+# KIT
+SC_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SC_LIB_SLOW := $(SC_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SC_LIB_TYP := $(SC_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+SC_LIB_FAST := $(SC_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SC_MODELS := $(SC_DIR)/verilog/primitives.v $(SC_DIR)/verilog/sky130_fd_sc_hd.v
+SRAM_NAME := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+DONT_USE_CELLS := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__*edf* sky130_fd_sc_hd__sdf*
+
+# CONSTRAINTS
+SDC_COMMON := constraints/clock.tcl constraints/ports.tcl constraints/sram.tcl
+SYNTH_SDC := constraints/flow.sdc
+FLOW_SDC := constraints/flow.sdc
+MODE_SDC_func := constraints/func.sdc
+MODE_SDC_capture := constraints/capture.sdc
+MODE_SDC_shift := constraints/shift.sdc
+
+# RUN-TIME VIEWS AND NETLIST
+KIT_DIR := $(BUILD)/kit
+SRAM_LEF := $(KIT_DIR)/$(SRAM_NAME).lef
+SRAM_LIB := $(KIT_DIR)/$(SRAM_NAME)_TT_1p8V_25C.lib
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+STAMP := python3 scripts/stamp.py
+# Leaves the recipe when the stamp matches, goes on when it is stale, and fails on a missing input.
+stale = status=0; $(STAMP) check $(1) || status=$$?; [ $$status -eq 1 ] || exit $$status
+
+include tools/tools.mk
+ifneq ($(wildcard flow/layout.mk),)
+include flow/layout.mk
+endif
+LAYOUT_FINAL ?= place
+
+KIT_INPUTS := scripts/macro_views.py $(SRAM_KIT)/lef/$(SRAM_NAME).lef $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+
+kit: $(KIT_DIR)/.stamp
+$(SRAM_LEF) $(SRAM_LIB): $(KIT_DIR)/.stamp
+$(KIT_DIR)/.stamp: FORCE
+	@$(call stale,$@ $(KIT_INPUTS) --out $(SRAM_LEF) --out $(SRAM_LIB)); \
+	python3 scripts/macro_views.py --macro $(SRAM_NAME) --inputs 59 --out $(KIT_DIR) && \
+	$(STAMP) write $@ $(KIT_INPUTS)
+
+# LINT
+LINT_DIR := $(BUILD)/lint
+LINT_INPUTS := $(RTL_FILES) design.json tb/runs.txt scripts/design_check.py
+
+lint: $(LINT_DIR)/.stamp
+$(LINT_DIR)/.stamp: FORCE
+	@$(call stale,$@ $(LINT_INPUTS)); \
+	mkdir -p $(LINT_DIR) && \
+	python3 scripts/design_check.py design.json tb/runs.txt && \
+	printf '`verilator_config\nlint_off -file "$(SC_DIR)/*"\nlint_off -file "tb/*"\n' > $(LINT_DIR)/models.vlt && \
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module $(TOP) \
+		-DFUNCTIONAL -DUNIT_DELAY= $(LINT_DIR)/models.vlt $(SC_MODELS) tb/$(SRAM_NAME).v $(RTL_FILES) \
+		> $(LINT_DIR)/verilator.log 2>&1 && \
+	$(LINT_COMMAND) > $(LINT_DIR)/synthesis.log 2>&1 && \
+	$(STAMP) write $@ $(LINT_INPUTS) || { tail -n 30 $(LINT_DIR)/*.log; exit 1; }
+
+# TESTBENCH
+BENCH_DIR := $(BUILD)/bench
+BENCH_DATA := $(shell find tests/cases -type f 2>/dev/null | sort)
+BENCH_INPUTS := $(RTL_FILES) $(BENCH_FILES) tb/runs.txt $(BENCH_DATA) scripts/run_bench.py
+
+bench: $(BENCH_DIR)/.stamp
+$(BENCH_DIR)/.stamp: FORCE
+	@$(call stale,$@ $(BENCH_INPUTS)); \
+	rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR) && \
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+		-DFUNCTIONAL -DUNIT_DELAY= --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj -o bench \
+		$(SC_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || \
+		{ tail -n 30 $(BENCH_DIR)/build.log; exit 1; }; \
+	python3 scripts/run_bench.py --binary $(BENCH_DIR)/obj/bench --runs tb/runs.txt \
+		--period-ns $(BENCH_PERIOD_NS) --logs $(BENCH_DIR)/logs && \
+	$(STAMP) write $@ $(BENCH_INPUTS)
+
+# SYNTHESIS
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) $(SDC_COMMON) tools/synth.tcl tools/tools.mk $(SRAM_LEF) $(SRAM_LIB) $(TECH_LEF) $(SC_LEF)
+SYNTH_KEYS = --key LANES=$(LANES) --key "$(DONT_USE_CELLS)"
+
+synth: $(SYNTH_DIR)/.stamp
+$(SYNTH_NETLIST): $(SYNTH_DIR)/.stamp
+$(SYNTH_DIR)/.stamp: $(KIT_DIR)/.stamp FORCE
+	@$(call stale,$@ $(SYNTH_KEYS) $(SYNTH_INPUTS) --out $(SYNTH_NETLIST)); \
+	rm -rf $(SYNTH_DIR)/stages && mkdir -p $(SYNTH_DIR) && \
+	$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	python3 scripts/unit_cells.py $(SYNTH_NETLIST) --top $(TOP) --lib $(SC_LIB_SLOW) --lib $(SRAM_LIB) \
+		--macro $(SRAM_NAME) > $(SYNTH_DIR)/cells_by_unit.rpt && \
+	cat $(SYNTH_DIR)/cells_by_unit.rpt && \
+	$(STAMP) write $@ $(SYNTH_KEYS) $(SYNTH_INPUTS)
+
+# Trial synthesis of each lane count, for the size study.
+lanes:
+	for lanes in 3 4 5; do $(MAKE) --no-print-directory synth LANES=$$lanes SYNTH_DIR=$(BUILD)/synth/lanes$$lanes || exit 1; done
+
+# EQUIVALENCE
+# The last netlist of the flow through global placement, else the synthesized one.
+EQUIV_NETLIST ?= $(if $(PLACED_NETLIST),$(PLACED_NETLIST),$(SYNTH_NETLIST))
+EQUIV_BUDGET_S ?= 1800
+EQUIV_INPUTS = $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(SRAM_LIB) $(EQUIV_SCRIPTS) tools/tools.mk
+
+equivalence: $(BUILD)/equivalence/.stamp
+$(BUILD)/equivalence/.stamp: $(SYNTH_DIR)/.stamp FORCE
+	@$(call stale,$@ --key LANES=$(LANES) $(EQUIV_INPUTS)); \
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
+	$(EQUIV_REF_COMMAND) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -n 30 $(EQUIV_DIR)/reference.log; exit 1; }; \
+	$(EQUIV_JOB_COMMAND) && { $(EQUIV_COMMAND); } && \
+	$(STAMP) write $@ --key LANES=$(LANES) $(EQUIV_INPUTS)
+
+# CONTINUOUS INTEGRATION
+CI_DIR := $(BUILD)/signoff
+CI_CHECKS := lock,design,bench,mutants
+CI_STEPS := ci-signoff place-global ci-equivalence ci-early check-floorplan
+
+ci-signoff:
+	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(CI_DIR)/ci
+
+ci-equivalence: place-global
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
+
+ci-early: place-global
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+
+# Every step runs, so that one landing shows all that fails.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# SIGN-OFF
+all: lint bench synth $(LAYOUT_FINAL) equivalence
+
+signoff: all
+	signoff run signoff/$(TOP).toml --out $(CI_DIR)/$(TOP)

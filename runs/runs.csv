@@ -1,0 +1,8 @@
+run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area um2,cells,note
+synth_lanes_first,2026-12-25,f4088e3 with uncommitted RTL,synthesis,-1.681,-149.0,,,,423791,39107,LANES=4 first RTL at ss_100C_1v60 by the synthesis estimate; runs/synth_lanes.rst
+synth_lanes,2026-12-25,f4088e3 with uncommitted RTL,synthesis,-1.704,-1015.9,,,,477242,44360,LANES=4 after the lane's P2 rework; LANES=3 35045 cells and LANES=5 54494 in runs/synth_lanes.rst
+layout_scan_order,2026-12-25,f577043 with uncommitted layout files,detailed placement,0.46,0.0,,,,,,scan chains along a Hilbert curve; strips gave HPWL 2.61 m and this 2.45 m; runs/layout_scan_order.rst
+layout_lane_regions,2026-12-25,0c31553 with uncommitted RTL and layout files,global route,0.09,0.0,-0.11,907,,618092,53041,lane and tile writer regions with 120 um bank gap; lane strips packed to about 60%; runs/layout_regions.rst
+layout_writer_region,2026-12-25,0c31553 with uncommitted RTL and layout files,global route,0.60,0.0,0.38,7,,619409,53761,tile writer region only with 120 um bank gap and channel blockages; chosen; runs/layout_regions.rst
+layout_first_place,2026-12-25,0c31553 with uncommitted RTL and layout files,global route,0.16,0.0,0.39,46,,642242,56326,first flow through detailed placement at ss with ideal clock; overflow from a global route without clock nets; runs/layout_first_place.rst
+layout_revb_trial,2026-12-25,0c31553 with uncommitted RTL and layout files,global route,-0.72,-2.47,0.30,15,,642167,56451,rev B pins on a copy of the rev A floorplan; 0 overflow in the east third of the north band; 39 gcells with the pins moved on placed rev A; runs/layout_revb_trial.rst

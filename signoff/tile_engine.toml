@@ -1,0 +1,51 @@
+include = "signoff/tile_engine.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/tile_engine.v"
+def = "build/pnr/tile_engine.def"
+gds = "build/pnr/tile_engine.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
+lib = { typical = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
+model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the outside reset pin, asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode reset_sync is bypassed and the tester drives rst_n as synchronous data, timed by its input delays"
+
+[power]
+workload = "test=workload,case=workload"
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM view limits these pins to 0.04 ns, the end of its own tables, which no driver over a placed wire meets; they are held to the SDC's 0.2 ns"
