@@ -2,6 +2,7 @@
 SYNTH_RUN := gatesyn
 SIM_RUN := poppy sim
 EQUIV_RUN := eqcheck
+CHECK_SIM_RUN := $(SIM_RUN) --threads 3
 
 # SYNTHESIS
 SYNTH_COMMAND = $(SYNTH_RUN) tools/synth.tcl top=$(TOP) lanes=$(LANES) out=$(SYNTH_DIR) threads=$(THREADS) \
