@@ -62,6 +62,7 @@ stale = status=0; $(STAMP) check $(1) || status=$$?; [ $$status -eq 1 ] || exit 
 include tools/tools.mk
 ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
+include flow/checks.mk
 endif
 LAYOUT_FINAL ?= place
 
@@ -143,7 +144,7 @@ $(BUILD)/equivalence/.stamp: $(SYNTH_DIR)/.stamp FORCE
 # CONTINUOUS INTEGRATION
 CI_DIR := $(BUILD)/signoff
 CI_CHECKS := lock,design,bench,mutants
-CI_STEPS := ci-signoff place-global ci-equivalence ci-early check-floorplan
+CI_STEPS := ci-signoff place-global ci-equivalence ci-early check-floorplan scan-sim reset-xcheck
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(CI_DIR)/ci

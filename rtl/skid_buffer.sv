@@ -1,6 +1,7 @@
 // Two-entry skid buffer with registered ready and registered output.
 module skid_buffer #(
-  parameter int WIDTH = 64
+  parameter int               WIDTH      = 64,
+  parameter logic [WIDTH-1:0] RESET_BITS = '0   // output bits cleared by reset
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -51,8 +52,10 @@ module skid_buffer #(
   end
 
   // OUTPUT REGISTER
+  // Control bits named in RESET_BITS are cleared so that they are never unknown after reset.
   always_ff @(posedge clk) begin
-    if (load && (skid_valid || in_fire)) out_data <= skid_valid ? skid_data : in_data;
+    if (rst) out_data <= out_data & ~RESET_BITS;
+    else if (load && (skid_valid || in_fire)) out_data <= skid_valid ? skid_data : in_data;
   end
 
 endmodule

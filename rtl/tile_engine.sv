@@ -268,7 +268,7 @@ module tile_engine #(
   );
 
   // OUTPUT SKID BUFFER
-  skid_buffer #(.WIDTH(90)) u_output_skid (
+  skid_buffer #(.WIDTH(90), .RESET_BITS({2'b11, 88'd0})) u_output_skid (
     .clk         (clk),
     .rst         (rst),
     .rst_async_n (rst_async_n),
