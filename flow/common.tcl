@@ -11,6 +11,17 @@ proc read_libraries {} {
     }
 }
 
+# The SRAM has a typical view only, so the same file serves both corners.
+proc read_corners {} {
+    define_corners slow fast
+    foreach lib $::env(LIB_FILES) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty -corner fast $lib
+    }
+}
+
 proc read_views {} {
     read_lef $::env(TECH_LEF)
     read_lef $::env(SC_LEF)
@@ -21,6 +32,9 @@ proc read_views {} {
 }
 
 proc setup_timing {} {
+    if {[clock_tree_exists]} {
+        set ::clock_tree_built 1
+    }
     read_sdc $::env(SDC_FILE)
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_routing_layers -signal $::SIGNAL_LAYERS -clock $::CLOCK_LAYERS
@@ -30,8 +44,12 @@ proc setup_timing {} {
     }
 }
 
-proc load_stage {name} {
-    read_libraries
+proc load_stage {name {corners single}} {
+    if {$corners eq "corners"} {
+        read_corners
+    } else {
+        read_libraries
+    }
     read_db $::results/$name.odb
     setup_timing
 }
@@ -43,6 +61,11 @@ proc save_stage {name} {
 
 proc block {} {
     return [ord::get_db_block]
+}
+
+# The trunk buffers carry this prefix, so a stage knows that the tree is built.
+proc clock_tree_exists {} {
+    return [expr {[[ord::get_db_block] findInst ${::CLOCK_PREFIX}_trunk_0] ne "NULL"}]
 }
 
 # SUPPLIES
@@ -154,6 +177,17 @@ proc utilization_report {} {
     puts [format "cells %d, cell area %.0f um2, taps %.0f um2, macros %.0f um2, core %.0f um2" \
         $count $cells $taps $macros $core_area]
     puts [format "utilization %.1f %%" [expr {100 * ($cells + $taps + $macros) / $core_area}]]
+}
+
+proc report_corners {} {
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -max -digits 3
+    report_tns -min -digits 3
+    foreach corner {slow fast} {
+        puts "CORNER $corner"
+        report_checks -path_delay min_max -corner $corner -format end -group_path_count 3
+    }
 }
 
 proc report_path_groups {report} {

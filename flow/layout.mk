@@ -51,7 +51,7 @@ define pnr_stage
 	fi
 endef
 
-.PHONY: floorplan place-global place check-floorplan layout-picture revb-trial
+.PHONY: floorplan place-global place cts route gds check-floorplan check-clock layout-picture routed-picture revb-trial
 
 # FLOORPLAN
 $(PNR_DIR)/1_1_floorplan.stamp: FORCE $(SYNTH_NETLIST) $(KIT_VIEWS)
@@ -83,7 +83,73 @@ $(PNR_DIR)/3_1_place_detail.stamp: $(PNR_DIR)/2_2_scan_stitch.stamp FORCE
 
 place: $(PNR_DIR)/3_1_place_detail.stamp
 
+# CLOCK TREE AND TIMING REPAIR
+# From here on the stages time the slow and the fast corner together.
+export FAST_LIB_FILES = $(SC_LIB_FAST) $(SRAM_LIB)
+CORNER_INPUTS := $(SC_LIB_FAST) $(PNR_HOOK_FILES)
+
+$(PNR_DIR)/4_1_cts.stamp: $(PNR_DIR)/3_1_place_detail.stamp FORCE
+	$(call pnr_stage,4_1_cts,flow/cts.tcl,$(CORNER_INPUTS),$(PNR_DIR),$<)
+
+cts: $(PNR_DIR)/4_1_cts.stamp
+
+# ROUTING
+ROUTED_DEF  := $(PNR_DIR)/$(TOP).def
+ROUTED_ODB  := $(PNR_DIR)/$(TOP).odb
+FINAL_NETLIST := $(PNR_DIR)/$(TOP).v
+FINAL_SPEF  := $(PNR_DIR)/$(TOP).spef
+FINAL_GDS   := $(PNR_DIR)/$(TOP).gds
+
+$(PNR_DIR)/5_1_global_route.stamp: $(PNR_DIR)/4_1_cts.stamp FORCE
+	$(call pnr_stage,5_1_global_route,flow/route_global.tcl,$(CORNER_INPUTS),$(PNR_DIR),$<)
+
+$(PNR_DIR)/5_2_route.stamp: $(PNR_DIR)/5_1_global_route.stamp FORCE
+	$(call pnr_stage,5_2_route,flow/route_detail.tcl,$(CORNER_INPUTS),$(PNR_DIR),$<)
+
+# The last stage takes the design's name, so that its database is the final one.
+$(PNR_DIR)/$(TOP).stamp: $(PNR_DIR)/5_2_route.stamp FORCE
+	$(call pnr_stage,$(TOP),flow/finish.tcl,$(CORNER_INPUTS),$(PNR_DIR),$<)
+
+route: $(PNR_DIR)/$(TOP).stamp
+
+# GDS
+SC_GDS   ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_NAME).gds
+GDS_INPUTS = flow/gds.py $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(SC_GDS) $(SRAM_GDS)
+
+$(PNR_DIR)/gds.stamp: $(PNR_DIR)/$(TOP).stamp FORCE
+	@hash=$$( { cat $(GDS_INPUTS) $<; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(FINAL_GDS) ] && [ "$$(cat $@ 2>/dev/null)" = "$$hash" ]; then \
+	    echo "gds: up to date"; \
+	else \
+	    rm -f $@; \
+	    $(KLAYOUT_PYTHON) flow/gds.py --def $(ROUTED_DEF) --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) \
+	        --gds $(SC_GDS) $(SRAM_GDS) --out $(FINAL_GDS) > $(PNR_DIR)/gds.log 2>&1 || \
+	        { tail -n 20 $(PNR_DIR)/gds.log; exit 1; }; \
+	    echo $$hash > $@; \
+	fi
+
+gds: $(PNR_DIR)/gds.stamp
+
+LAYOUT_FINAL = gds
+
 # CHECKS AND PICTURE
+# The specification's clock limits, in ns, over every sink at every corner and mode
+CLOCK_INSERTION_LIMIT := 3.5
+CLOCK_SKEW_LIMIT      := 0.6
+CLOCK_CHECK_OPTIONS   ?=
+
+check-clock: $(PNR_DIR)/$(TOP).stamp
+	$(PYTHON) scripts/check_clock.py --def $(ROUTED_DEF) --spef $(FINAL_SPEF) --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) \
+	    --corner ss_100C_1v60 "$(SC_LIB_SLOW) $(SRAM_LIB)" --corner tt_025C_1v80 "$(SC_LIB_TYP) $(SRAM_LIB)" \
+	    --corner ff_n40C_1v95 "$(SC_LIB_FAST) $(SRAM_LIB)" \
+	    --mode func $(MODE_SDC_func) --mode shift $(MODE_SDC_shift) --mode capture $(MODE_SDC_capture) \
+	    --max-insertion $(CLOCK_INSERTION_LIMIT) --max-skew $(CLOCK_SKEW_LIMIT) \
+	    --out $(PNR_DIR)/clock_check $(CLOCK_CHECK_OPTIONS)
+
+routed-picture: $(PNR_DIR)/$(TOP).stamp
+	$(KLAYOUT_PYTHON) flow/draw_layout.py --def $(ROUTED_DEF) --lef $(SC_LEF) $(SRAM_LEF) --out doc/layout_routed.png \
+	    --congestion $(PNR_DIR)/5_1_congestion.rpt
 check-floorplan: $(PNR_DIR)/2_2_scan_stitch.stamp
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl \
 	    --pins pins/north_rev_a.txt --lef $(SC_LEF) $(SRAM_LEF)
@@ -113,7 +179,7 @@ $(PNR_REVB_DIR)/3_1_place_detail.stamp: $(PNR_REVB_DIR)/2_2_scan_stitch.stamp FO
 	$(call pnr_stage,3_1_place_detail,flow/place_detail.tcl,,$(PNR_REVB_DIR),$<)
 
 $(PNR_REVB_DIR)/3_2_global_route.stamp: $(PNR_REVB_DIR)/3_1_place_detail.stamp FORCE
-	$(call pnr_stage,3_2_global_route,flow/route_global.tcl,,$(PNR_REVB_DIR),$<)
+	$(call pnr_stage,3_2_global_route,flow/route_trial.tcl,,$(PNR_REVB_DIR),$<)
 
 $(PNR_REVB_DIR)/placed/3_1_place_detail.stamp: $(PNR_DIR)/3_1_place_detail.stamp FORCE
 	@mkdir -p $(PNR_REVB_DIR)/placed
@@ -121,7 +187,7 @@ $(PNR_REVB_DIR)/placed/3_1_place_detail.stamp: $(PNR_DIR)/3_1_place_detail.stamp
 	$(call pnr_stage,3_1_place_detail,flow/pins_revb.tcl,$(PNR_REVB_DIR)/placed/floorplan_numbers.tcl,$(PNR_REVB_DIR)/placed,$<,PIN_STAGE=3_1_place_detail)
 
 $(PNR_REVB_DIR)/placed/3_2_global_route.stamp: $(PNR_REVB_DIR)/placed/3_1_place_detail.stamp FORCE
-	$(call pnr_stage,3_2_global_route,flow/route_global.tcl,,$(PNR_REVB_DIR)/placed,$<)
+	$(call pnr_stage,3_2_global_route,flow/route_trial.tcl,,$(PNR_REVB_DIR)/placed,$<)
 
 revb-trial: $(PNR_REVB_DIR)/3_2_global_route.stamp $(PNR_REVB_DIR)/placed/3_2_global_route.stamp
 	@echo "revision B placed from the floorplan:"; cat $(PNR_REVB_DIR)/overflow.rpt

@@ -1,38 +1,51 @@
 source [file dirname [info script]]/common.tcl
 
-load_stage 3_1_place_detail
+load_stage 4_1_cts corners
 
 # GLOBAL ROUTE
 foreach {layer adjustment} $LAYER_ADJUST {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-# The clock nets have no tree yet, so they are left out.
-global_route -allow_congestion -skip_large_fanout_nets $UNBUILT_CLOCK_FANOUT \
-    -congestion_report_file $results/3_2_congestion.rpt
+global_route -congestion_report_file $results/5_1_congestion.rpt
+estimate_parasitics -global_routing
+puts "BEFORE REPAIR"
+report_corners
 
-# OVERFLOW BY THIRD OF THE DIE
-set die [[block] getDieArea]
-set core [[block] getCoreArea]
-set third [expr {[$die dx] / 3.0}]
-set band [expr {[$core yMax] - $NORTH_BAND * [[block] getDbUnitsPerMicron]}]
-array set overflow {west 0 middle 0 east 0 band_west 0 band_middle 0 band_east 0}
-set report [open $results/3_2_congestion.rpt]
-while {[gets $report line] >= 0} {
-    if {![regexp {^\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
-        continue
-    }
-    set part [lindex {west middle east} [expr {min(2, int($x0 * 1000 / $third))}]]
-    incr overflow($part)
-    if {$y1 * 1000 > $band} {
-        incr overflow(band_$part)
-    }
-}
-close $report
-set summary [open $results/overflow.rpt w]
-foreach part {west middle east} {
-    puts $summary [format "%-7s third: %5d overflowing gcells, %5d of them in the north band" \
-        $part $overflow($part) $overflow(band_$part)]
-}
-close $summary
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/5_1_congestion_repair.rpt
 
-save_stage 3_2_global_route
+# ANTENNAS
+# The SRAM view carries a gate area on each input, so nets into the macros are
+# repaired as well. The margin keeps the ratios clear of the limit after the
+# detailed route moves wires.
+repair_antennas $DIODE_CELL -ratio_margin $ANTENNA_MARGIN
+check_placement
+
+# DECAPS AND FILL
+# Decaps and fill go in before the detailed route, since cells added later can
+# break the spacing to routed wires.
+filler_placement [concat $DECAP_CELLS $FILL_CELLS]
+connect_supplies
+
+# Fill may abut the padded tie cells, which is legal, so the padding is cleared for the check.
+foreach {master sites} $PLACE_PADDING {
+    set_placement_padding -masters $master -left 0 -right 0
+}
+check_placement
+check_supplies
+
+# REPORTS
+estimate_parasitics -global_routing
+puts "AFTER REPAIR"
+report_corners
+report_checks -path_delay max -group_path_count 10 -format end
+report_path_groups $results/5_1_global_route_paths.rpt
+utilization_report
+
+write_guides $results/5_1_global_route.guide
+save_stage 5_1_global_route

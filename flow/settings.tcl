@@ -68,9 +68,31 @@ set PLACE_SEED         1
 set DONT_USE           {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
 set PLACE_PADDING      {sky130_fd_sc_hd__conb_1 1}
 
+# CLOCK TREE
+set CLOCK_PREFIX       clock
+set CLOCK_BUFFER       sky130_fd_sc_hd__clkbuf_16
+set TRUNK_BUFFERS      1           ;# at the pin, each driving an equal piece of the way to the centre
+set BRANCH_BUFFERS     1           ;# from the centre to each tap, the same count on every branch
+set TAP_CLEARANCE      12.0        ;# tap and branch buffers kept this far from a macro
+set CTS_MAX_SKEW       0.25        ;# below the taps, at ss
+set CTS_MAX_SLEW       0.25        ;# at register clock pins, at ss
+set CTS_BUFFERS        {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set TRUNK_RULE_LAYERS  met3:met4
+
+# TIMING REPAIR
+set HOLD_MARGIN        0.05
+set SETUP_MARGIN       0.0
+
 # GLOBAL ROUTE
 set LAYER_ADJUST       {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 set UNBUILT_CLOCK_FANOUT 1000      ;# nets left out of a global route before the tree
+set DIODE_CELL         sky130_fd_sc_hd__diode_2
+set ANTENNA_MARGIN     30          ;# percent below the allowed ratios
+
+# DETAILED ROUTE AND FILL
+set DETAIL_ROUTE_ITERATIONS 64
+set DECAP_CELLS        {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+set FILL_CELLS         {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # REPORTS
 # Paths of the specification's timing budget, as report_checks options on pins or cells

@@ -6,3 +6,5 @@ layout_lane_regions,2026-12-25,0c31553 with uncommitted RTL and layout files,glo
 layout_writer_region,2026-12-25,0c31553 with uncommitted RTL and layout files,global route,0.60,0.0,0.38,7,,619409,53761,tile writer region only with 120 um bank gap and channel blockages; chosen; runs/layout_regions.rst
 layout_first_place,2026-12-25,0c31553 with uncommitted RTL and layout files,global route,0.16,0.0,0.39,46,,642242,56326,first flow through detailed placement at ss with ideal clock; overflow from a global route without clock nets; runs/layout_first_place.rst
 layout_revb_trial,2026-12-25,0c31553 with uncommitted RTL and layout files,global route,-0.72,-2.47,0.30,15,,642167,56451,rev B pins on a copy of the rev A floorplan; 0 overflow in the east third of the north band; 39 gcells with the pins moved on placed rev A; runs/layout_revb_trial.rst
+layout_route_trunk4,2026-12-25,2f822b7 with uncommitted RTL and layout files,clock tree,0.72,0.0,0.07,,,654803,57671,hand trunk with four trunk and two branch buffers a tap; tree latency 1.05 to 2.37 ns below the roots at ss; runs/layout_route.rst
+layout_route,2026-12-25,2f822b7 with uncommitted RTL and layout files,GDS,0.87,0.0,0.10,0,0,654735,58438,one trunk and one branch buffer a tap; routed with 0 markers and 0 antennas; clock insertion 4.14 ns and skew 1.40 ns at ss miss 3.5 and 0.6; runs/layout_route.rst

@@ -1,0 +1,305 @@
+source [file dirname [info script]]/common.tcl
+
+load_stage 3_1_place_detail corners
+
+set dbu [[block] getDbUnitsPerMicron]
+set core [[block] getCoreArea]
+set clock_master [[ord::get_db] findMaster $CLOCK_BUFFER]
+
+proc micron {value} {
+    return [expr {round($value * $::dbu)}]
+}
+
+proc macro_box {role} {
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} {
+            continue
+        }
+        set name [$inst getName]
+        if {($role eq "L[lindex [regexp -inline {gen_lane\\?\[(\d+)} $name] 1]") ||
+            ($role eq "B[lindex [regexp -inline {gen_bank\\?\[(\d+)} $name] 1]")} {
+            set box [$inst getBBox]
+            return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    error "no macro for $role"
+}
+
+# A point inside a macro, or too close to one, moves to the nearest side outside it.
+proc clear_of_macros {x y} {
+    set margin [micron $::TAP_CLEARANCE]
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $margin}]
+        set y0 [expr {[$box yMin] - $margin}]
+        set x1 [expr {[$box xMax] + $margin}]
+        set y1 [expr {[$box yMax] + $margin}]
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+            set inside [lmap move $moves {
+                lassign $move distance mx my
+                if {$mx < [$::core xMin] || $mx > [$::core xMax] || $my < [$::core yMin] || $my > [$::core yMax]} {
+                    continue
+                }
+                set move
+            }]
+            lassign [lindex [lsort -integer -index 0 $inside] 0] distance x y
+        }
+    }
+    return [list $x $y]
+}
+
+proc add_clock_buffer {name x y} {
+    lassign [clear_of_macros $x $y] x y
+    set inst [odb::dbInst_create [block] $::clock_master $name]
+    $inst setOrient R0
+    $inst setLocation [expr {int($x) - [$::clock_master getWidth] / 2}] [expr {int($y) - [$::clock_master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Nets are named apart from their drivers, since a parasitics file cannot tell a
+# net's inner node from a pin of a cell of the same name.
+proc add_net {name} {
+    return [odb::dbNet_create [block] $name]
+}
+
+# Buffers in a chain along a path of points, one at the start of each of count
+# equal pieces, so that each drives its piece of wire.
+proc buffer_path {prefix points count input} {
+    set length 0.0
+    set segments {}
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        set step [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        lappend segments [list $from $to $step]
+        set length [expr {$length + $step}]
+    }
+    set net $input
+    for {set index 0} {$index < $count} {incr index} {
+        set target [expr {$length * $index / $count}]
+        lassign [lindex $points 0] x y
+        set walked 0.0
+        foreach segment $segments {
+            lassign $segment from to step
+            if {$walked + $step > $target} {
+                set share [expr {$step > 0 ? ($target - $walked) / $step : 0}]
+                set x [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}]
+                set y [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]
+                break
+            }
+            set walked [expr {$walked + $step}]
+        }
+        set buffer [add_clock_buffer ${prefix}_$index $x $y]
+        [$buffer findITerm A] connect $net
+        set net [add_net ${prefix}_${index}_output]
+        [$buffer findITerm X] connect $net
+        lappend ::trunk_nets $net
+        lappend ::trunk_cells $buffer
+    }
+    return $net
+}
+
+proc center_of {iterms} {
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] ok x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set count [llength $iterms]
+    return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+
+# CLOCK GATES AND SINKS
+set clock_net [[block] findNet clk]
+set gates {}
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates [$iterm getInst]
+    } else {
+        lappend sinks $iterm
+    }
+}
+puts "clock gates: [llength $gates], sinks on clk: [llength $sinks]"
+
+# TAPS
+# Lane taps sit where the lane's gated registers are, inside the strip between the
+# lane SRAM and the bank column. Cluster and band taps sit halfway between the
+# centre and the middle of each bank column.
+set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set pin_box [[lindex [[[block] findBTerm clk] getBPins] 0] getBBox]
+set trunk_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+lassign [macro_box B0] b0_x0 b0_y0 b0_x1 b0_y1
+lassign [macro_box B1] b1_x0 b1_y0 b1_x1 b1_y1
+lassign [macro_box B2] b2_x0 b2_y0 b2_x1 b2_y1
+set band_y [expr {($b0_y1 + [$core yMax]) / 2}]
+set channel_y [expr {($b2_y1 + $b0_y0) / 2}]
+set west_x [expr {(($b0_x0 + $b0_x1) / 2 + $center_x) / 2}]
+set east_x [expr {2 * $center_x - $west_x}]
+
+set taps [dict create]
+dict set taps cluster_west [list $west_x $channel_y]
+dict set taps cluster_east [list $east_x $channel_y]
+dict set taps band_west [list $west_x $band_y]
+dict set taps band_east [list $east_x $band_y]
+set gate_tap [dict create]
+foreach gate $gates {
+    set name [$gate getName]
+    if {![regexp {gen_lane\\?\[(\d+)} $name -> lane]} {
+        dict set gate_tap $name cluster_west
+        continue
+    }
+    set gated {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] ne "BLOCK"} {
+            lappend gated $iterm
+        }
+    }
+    lassign [center_of $gated] x y
+    lassign [macro_box L$lane] l_x0 l_y0 l_x1 l_y1
+    set margin [micron $TAP_CLEARANCE]
+    if {$l_x1 < $center_x} {
+        set x [expr {min(max($x, $l_x1 + $margin), $b0_x0 - $margin)}]
+    } else {
+        set x [expr {max(min($x, $l_x0 - $margin), $b1_x1 + $margin)}]
+    }
+    dict set taps lane_$lane [clear_of_macros $x $y]
+    dict set gate_tap $name lane_$lane
+}
+
+# TRUNK
+# A buffer at the pin drives the wire to the centre of the core along the
+# channel between the west lane SRAMs and through the rotator channel. At ss a
+# clock buffer costs about 0.4 ns and a millimetre of double-width met3 some
+# 20 ps, so the trunk and branches use as few stages as the slew allows. The
+# trunk ends on one branch buffer for each tap at the centre, each branch of the
+# same stage count, so every tap sees the same number of stages from the pin.
+set trunk_nets [list $clock_net]
+set trunk_cells {}
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set center_net [buffer_path ${CLOCK_PREFIX}_trunk [list [list $pin_x $trunk_y] [list $center_x $trunk_y]] $TRUNK_BUFFERS $clock_net]
+
+# BRANCHES
+# Lane and cluster branches run along the trunk's row and then north or south.
+# Band branches climb the gap between the bank columns first.
+set branch_nets [dict create]
+dict for {tap point} $taps {
+    lassign $point x y
+    if {[string match band_* $tap]} {
+        set path [list [list $center_x $trunk_y] [list $center_x $y] [list $x $y]]
+    } else {
+        set path [list [list $center_x $trunk_y] [list $x $trunk_y] [list $x $y]]
+    }
+    dict set branch_nets $tap [buffer_path ${CLOCK_PREFIX}_branch_$tap $path $BRANCH_BUFFERS $center_net]
+    puts [format "tap %-13s at %8.1f %8.1f, branch %6.0f um" $tap [expr {$x / $dbu}] [expr {$y / $dbu}] \
+        [expr {(abs($x - $center_x) + abs($y - $trunk_y)) / $dbu}]]
+}
+
+# Each tap buffer drives the free sinks near it, and the gates of its tap hang
+# on the same branch net beside it, so a gate counts as one level.
+set tap_nets [dict create]
+dict for {tap point} $taps {
+    set buffer [add_clock_buffer ${CLOCK_PREFIX}_tap_$tap {*}$point]
+    [$buffer findITerm A] connect [dict get $branch_nets $tap]
+    set net [add_net ${CLOCK_PREFIX}_tap_${tap}_output]
+    [$buffer findITerm X] connect $net
+    dict set tap_nets $tap $net
+    lappend trunk_cells $buffer
+}
+foreach gate $gates {
+    set iterm [$gate findITerm CLK]
+    $iterm disconnect
+    $iterm connect [dict get $branch_nets [dict get $gate_tap [$gate getName]]]
+    lassign [dict get $taps [dict get $gate_tap [$gate getName]]] x y
+    $gate setLocation [expr {int($x)}] [expr {int($y) + [micron 5.44]}]
+}
+
+# SINKS TO THE NEAREST TAP
+array set count {}
+foreach iterm $sinks {
+    lassign [$iterm getAvgXY] ok x y
+    set best ""
+    set best_distance 0
+    dict for {tap point} $taps {
+        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $tap
+            set best_distance $distance
+        }
+    }
+    $iterm disconnect
+    $iterm connect [dict get $tap_nets $best]
+    incr count($best)
+}
+foreach tap [lsort [array names count]] {
+    puts [format "tap %-13s %5d free sinks" $tap $count($tap)]
+}
+
+# LEGALIZE THE HAND-PLACED CELLS
+foreach inst [concat $trunk_cells $gates] {
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst [concat $trunk_cells $gates] {
+    $inst setPlacementStatus FIRM
+}
+
+# TRUNK RULE
+create_ndr -name clock_trunk -width [list $TRUNK_RULE_LAYERS *2] -spacing [list $TRUNK_RULE_LAYERS *2]
+foreach net [lrange $trunk_nets 1 end] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    $net setSigType CLOCK
+}
+foreach net [dict values $tap_nets] {
+    $net setSigType CLOCK
+}
+set_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
+set_dont_touch [get_nets [lmap net [lrange $trunk_nets 1 end] {$net getName}]]
+
+# TREES BELOW THE TAPS
+set leaf_nets [lmap net [dict values $tap_nets] {$net getName}]
+foreach gate $gates {
+    lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+clock_tree_synthesis -clk_nets $leaf_nets -buf_list $CTS_BUFFERS -root_buf $CLOCK_BUFFER \
+    -max_skew $CTS_MAX_SKEW -max_slew $CTS_MAX_SLEW -apply_ndr none
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)/cts_tree.tcl
+}
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean arrival at the port registers, so the
+# constraints are read again now that the tree gives that arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# REPAIR AT BOTH CORNERS
+repair_design
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN
+detailed_placement
+check_placement
+connect_supplies
+check_supplies
+
+# REPORTS
+estimate_parasitics -placement
+report_corners
+report_checks -path_delay max -group_path_count 10 -format end
+report_path_groups $results/4_1_cts_paths.rpt
+utilization_report
+
+save_stage 4_1_cts

@@ -1,0 +1,43 @@
+source [file dirname [info script]]/common.tcl
+
+load_stage 5_2_route corners
+
+# CHECKS
+connect_supplies
+foreach {master sites} $PLACE_PADDING {
+    set_placement_padding -masters $master -left 0 -right 0
+}
+check_placement
+check_supplies
+set antenna_count [check_antennas -report_file $results/6_1_antennas.rpt]
+puts "antenna violations: $antenna_count"
+drt::check_drc -output_file $results/6_1_drc.rpt
+set drc_count 0
+set report [open $results/6_1_drc.rpt]
+while {[gets $report line] >= 0} {
+    if {[string match "violation type*" $line]} {
+        incr drc_count
+    }
+}
+close $report
+puts "router violations: $drc_count"
+utilization_report
+
+# FINAL FILES
+# The database and DEF are written ahead of the extraction, which drops the
+# router's patches.
+write_db $results/$::env(DESIGN_NAME).odb
+write_def $results/$::env(DESIGN_NAME).def
+write_verilog -remove_cells [concat [list $TAP_CELL] $FILL_CELLS $DECAP_CELLS] $results/$::env(DESIGN_NAME).v
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/$::env(DESIGN_NAME).spef
+read_spef $results/$::env(DESIGN_NAME).spef
+report_corners
+report_checks -path_delay max -group_path_count 10 -format end
+report_path_groups $results/6_1_final_paths.rpt
+
+if {$antenna_count > 0 || $drc_count > 0} {
+    error "$antenna_count antenna and $drc_count routing violations"
+}
