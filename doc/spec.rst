@@ -400,12 +400,18 @@ read lies inside this loop.
 =====  ============  ==============================================================
 Stage  Name          Work
 =====  ============  ==============================================================
-P1     context       Gradients from Ra and the row buffers, quantization, sign
-                     merge and context index. The index drives the statistics
+P1     context       Quantization of D3 = Rc - Ra and the context index. D1 and
+                     D2 do not depend on Ra, so Q1, Q2 and a table of the index
+                     and its sign for each Q3 are prepared from the row buffers
+                     in the cycles before P1. P1 compares Ra with thresholds of
+                     Rc registered a cycle ahead and selects from the table,
+                     since the index equals abs(81 Q1 + 9 Q2 + Q3) and SIGN is
+                     the sign of that sum. The index drives the statistics
                      SRAM's read address (addr1) directly, so the read is latched
-                     at the edge that ends P1. Median prediction. The index is
-                     compared with the write register's context, and the write
-                     register's word and the result are registered for P2.
+                     at the edge that ends P1. Median prediction from compares
+                     prepared a cycle ahead. The index is compared with the
+                     write register's context, and the write register's word
+                     and the result are registered for P2.
 P2     statistics    Valid-bit lookup from the registered context while the SRAM
                      reads. SRAM read data, which arrives after the falling edge.
                      Final select of bypass word, SRAM word or initial word, then
@@ -669,8 +675,9 @@ SRAM read data            Falling edge at 6.25 ns, then clk1 to dout1 from the
                           edge (estimate)
 P2                        About 5.3 ns after the read data for the dout1 wire,
                           the final select, k and setup (estimate)
-P1                        About 9.5 ns for gradients, quantization, index and
-                          the 480 um wire to addr1 (estimate)
+P1                        Ra compares, index select and the 480 um wire to
+                          addr1 within the period. The gradients of the row
+                          buffers are prepared a cycle or two ahead
 Wide-bus ports, rev A     5.0 ns outside, about 7.1 ns inside
 Wide-bus ports, rev B     6.5 ns outside, about 5.6 ns inside
 Flags                     5.6 ns outside, about 6.5 ns inside

@@ -38,16 +38,26 @@ module band_placer #(
   assign {desc_status, desc_rotation, desc_width, desc_height, desc_x, desc_y, desc_base, desc_stride} = desc_data;
 
   // ADDRESS SUM
-  // The sum is split at bit 12 and both upper halves are formed at once, so no carry
-  // chain runs through all 24 bits
-  function automatic logic [23:0] address_sum(input logic [23:0] a, input logic [23:0] b);
-    logic [12:0] low;
-    logic [11:0] high;
-    logic [11:0] high_carry;
-    low        = {1'b0, a[11:0]} + {1'b0, b[11:0]};
-    high       = a[23:12] + b[23:12];
-    high_carry = a[23:12] + b[23:12] + 12'd1;
-    return {low[12] ? high_carry : high, low[11:0]};
+  // Running addresses are kept as four 6-bit parts and the carries out of the lower three,
+  // which the next sum takes in. No carry runs further than 6 bits in a cycle, and the
+  // carries are resolved only into the output register.
+  typedef struct packed {
+    logic [23:0] parts;
+    logic [3:1]  carry;   // owed to parts 1 to 3
+  } split_address_t;
+
+  function automatic split_address_t split_sum(input split_address_t a, input logic [23:0] b);
+    logic [6:0] part0, part1, part2;
+    logic [5:0] part3;
+    part0 = {1'b0, a.parts[5:0]}   + {1'b0, b[5:0]};
+    part1 = {1'b0, a.parts[11:6]}  + {1'b0, b[11:6]}  + {6'd0, a.carry[1]};
+    part2 = {1'b0, a.parts[17:12]} + {1'b0, b[17:12]} + {6'd0, a.carry[2]};
+    part3 = a.parts[23:18] + b[23:18] + {5'd0, a.carry[3]};
+    return '{parts: {part3[5:0], part2[5:0], part1[5:0], part0[5:0]}, carry: {part2[6], part1[6], part0[6]}};
+  endfunction
+
+  function automatic logic [23:0] resolve(input split_address_t a);
+    return a.parts + {5'd0, a.carry[3], 5'd0, a.carry[2], 5'd0, a.carry[1], 6'd0};
   endfunction
 
   // DESCRIPTOR REGISTER
@@ -69,8 +79,10 @@ module band_placer #(
     else if (emit_take) multiply_valid <= 1'b0;
   end
 
+  // The fields are taken whenever the register is free, because nothing reads them before a
+  // descriptor is accepted. This keeps desc_valid off their enables.
   always_ff @(posedge clk) begin
-    if (desc_valid && desc_ready) begin
+    if (desc_ready) begin
       tile_rotation <= desc_rotation;
       tile_width    <= desc_width;
       tile_height   <= desc_height;
@@ -95,7 +107,7 @@ module band_placer #(
   // FIRST ADDRESS
   // base + 16 * out_y * stride + 2 * out_x, one multiplier bit per cycle while the
   // previous tile drains
-  logic [23:0] multiply_sum;
+  split_address_t multiply_sum;
   logic [23:0] multiply_step;
   logic [7:0]  multiply_bits;
   logic [15:0] multiply_stride;
@@ -112,23 +124,31 @@ module band_placer #(
   end
 
   always_ff @(posedge clk) begin
-    if (desc_valid && desc_ready) begin
+    if (desc_ready) begin
       multiply_status <= desc_status;
-      multiply_sum    <= desc_base;
-      multiply_offset <= '0;
+      multiply_sum    <= '{parts: desc_base, carry: 3'd0};
       multiply_step   <= {4'd0, desc_stride, 4'd0};
-      multiply_bits   <= '0;
       multiply_stride <= desc_stride;
       multiply_tag    <= desc_base[7:0];
+    end else if (multiply_offset != '0) begin
+      multiply_sum <= split_sum(multiply_sum, 24'(multiply_offset));
+    end else if (multiply_bits != '0) begin
+      if (multiply_bits[0]) multiply_sum <= split_sum(multiply_sum, multiply_step);
+      multiply_step <= multiply_step << 1;
+    end
+  end
+
+  // Both counts are zero whenever the register is free
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      multiply_offset <= '0;
+      multiply_bits   <= '0;
     end else if (multiply_prepare) begin
       multiply_offset <= {out_x, 1'b0};
       multiply_bits   <= out_y;
     end else if (multiply_offset != '0) begin
-      multiply_sum    <= address_sum(multiply_sum, 24'(multiply_offset));
       multiply_offset <= '0;
     end else if (multiply_bits != '0) begin
-      if (multiply_bits[0]) multiply_sum <= address_sum(multiply_sum, multiply_step);
-      multiply_step <= multiply_step << 1;
       multiply_bits <= multiply_bits >> 1;
     end
   end
@@ -138,8 +158,8 @@ module band_placer #(
   logic        emit_status;
   logic [15:0] emit_stride;
   logic [7:0]  emit_tag;
-  logic [23:0] quad_addr;
-  logic [23:0] row_addr;
+  split_address_t quad_addr;     // first row of the row group, half 0
+  split_address_t beat_addr;     // beat to place next, half included
   logic [4:0]  beat_count;    // row group, half, row
   logic        load;
   logic        beat_fire;
@@ -165,17 +185,17 @@ module band_placer #(
       emit_stride <= multiply_stride;
       emit_tag    <= multiply_tag;
       quad_addr   <= multiply_sum;
-      row_addr    <= multiply_sum;
+      beat_addr   <= multiply_sum;
       beat_count  <= '0;
     end else if (beat_fire) begin
       beat_count <= beat_count + 1'b1;
       if (beat_count[1:0] != 2'd3) begin
-        row_addr <= address_sum(row_addr, 24'(emit_stride));
+        beat_addr <= split_sum(beat_addr, 24'(emit_stride));
       end else if (!beat_count[2]) begin
-        row_addr <= quad_addr;
+        beat_addr <= split_sum(quad_addr, 24'd1);
       end else begin
-        quad_addr <= address_sum(quad_addr, {6'd0, emit_stride, 2'd0});
-        row_addr  <= address_sum(quad_addr, {6'd0, emit_stride, 2'd0});
+        quad_addr <= split_sum(quad_addr, {6'd0, emit_stride, 2'd0});
+        beat_addr <= split_sum(quad_addr, {6'd0, emit_stride, 2'd0});
       end
     end
   end
@@ -186,17 +206,21 @@ module band_placer #(
     else if (load) place_valid <= beat_fire || status_fire;
   end
 
+  // The fields load on every free cycle, and a cycle without a beat or reply clears
+  // place_valid, so their enables need not wait for beat_valid
   always_ff @(posedge clk) begin
-    if (status_fire) begin
-      place_status <= 1'b1;
-      place_last   <= 1'b1;
-      place_addr   <= '0;
-      place_data   <= {32'd0, emit_stride, 4'd0, 4'(LANES), emit_tag};
-    end else if (beat_fire) begin
-      place_status <= 1'b0;
-      place_last   <= (beat_count == 5'd31);
-      place_addr   <= address_sum(row_addr, 24'(beat_count[2]));
-      place_data   <= beat_data;
+    if (load) begin
+      if (emit_status) begin
+        place_status <= 1'b1;
+        place_last   <= 1'b1;
+        place_addr   <= '0;
+        place_data   <= {32'd0, emit_stride, 4'd0, 4'(LANES), emit_tag};
+      end else begin
+        place_status <= 1'b0;
+        place_last   <= (beat_count == 5'd31);
+        place_addr   <= resolve(beat_addr);
+        place_data   <= beat_data;
+      end
     end
   end
 

@@ -54,82 +54,113 @@ module code_unpacker (
   // The pointer sums for every possible prefix are formed beside the extraction,
   // and the leading-zero count only selects among them, to keep the loop short.
   logic [6:0] sum_by_zeros [4];
-  logic [6:0] ptr_sum;
 
   always_comb begin
     for (int z = 0; z < 3; z++) sum_by_zeros[z] = ptr + 7'(z) + 7'd1 + {4'b0000, k};
     sum_by_zeros[3] = ptr + 7'd12;
   end
 
-  assign ptr_sum = sum_by_zeros[zeros[1:0]];
-
-  // Four zeros, M above 255 (only z = 2 with k = 7), or a code past the chunk's last bit
-  logic bad_code;
-
-  assign bad_code = zeros[2] | (zeros == 3'd2 & k == 3'd7) | (word_last[0] & ptr_sum > 7'd64);
-
   assign code_ready = error_run |
                       (~drop & word_valid[0] & (word_valid[1] | word_last[0] | ptr <= 7'd52));
 
-  assign mapped = (error_run | bad_code) ? 8'd0 : value;
-
   // CONSUMPTION
+  // The outcome is worked out for each leading-zero count beside the extraction, and the
+  // count only selects it, so the word shift is not held up behind the pointer sums.
+  typedef struct packed {
+    logic       bad_code;   // four zeros, M above 255 (z = 2 with k = 7), or past the chunk's last bit
+    logic [1:0] pops;
+    logic [6:0] ptr;
+    logic       drop;
+    logic       error_run;
+  } outcome_t;
+
+  outcome_t outcome_by_zeros [5];
+  outcome_t outcome;
+
+  always_comb begin
+    for (int z = 0; z < 5; z++) begin
+      outcome_t result;
+      logic     reach, pass;
+      reach = (z < 4) && (sum_by_zeros[z % 4] >= 7'd64);
+      pass  = (z < 4) && (sum_by_zeros[z % 4] > 7'd64);
+
+      result.bad_code  = (z == 4) | (z == 2 && k == 3'd7) | (word_last[0] & pass);
+      result.pops      = 2'd0;
+      result.ptr       = ptr;
+      result.drop      = drop;
+      result.error_run = error_run;
+
+      if (step) begin
+        if (error_run) begin
+          if (chunk_end) result.error_run = 1'b0;
+        end else if (result.bad_code) begin
+          result.pops      = 2'd1;
+          result.ptr       = '0;
+          result.drop      = ~word_last[0];
+          result.error_run = ~chunk_end;
+        end else if (chunk_end) begin
+          result.ptr = '0;
+          if (pass) begin
+            result.pops = 2'd2;
+            result.drop = ~word_last[1];
+          end else begin
+            result.pops = 2'd1;
+            result.drop = ~word_last[0];
+          end
+        end else if (reach && !word_last[0]) begin
+          result.pops = 2'd1;
+          result.ptr  = sum_by_zeros[z % 4] - 7'd64;
+        end else begin
+          result.ptr = sum_by_zeros[z % 4];
+        end
+      end
+
+      // Padding words and the words after an error leave one per cycle
+      if (drop && word_valid[0] && result.pops == 2'd0) begin
+        result.pops = 2'd1;
+        result.ptr  = '0;
+        if (word_last[0]) result.drop = 1'b0;
+      end
+
+      outcome_by_zeros[z] = result;
+    end
+  end
+
+  assign outcome = outcome_by_zeros[zeros];
+
+  logic       bad_code;
   logic [1:0] pops;
   logic [6:0] ptr_next;
   logic       drop_next;
   logic       error_run_next;
 
-  always_comb begin
-    pops           = 2'd0;
-    ptr_next       = ptr;
-    drop_next      = drop;
-    error_run_next = error_run;
+  assign bad_code       = outcome.bad_code;
+  assign pops           = outcome.pops;
+  assign ptr_next       = outcome.ptr;
+  assign drop_next      = outcome.drop;
+  assign error_run_next = outcome.error_run;
 
-    if (step) begin
-      if (error_run) begin
-        if (chunk_end) error_run_next = 1'b0;
-      end else if (bad_code) begin
-        pops           = 2'd1;
-        ptr_next       = '0;
-        drop_next      = ~word_last[0];
-        error_run_next = ~chunk_end;
-      end else if (chunk_end) begin
-        ptr_next = '0;
-        if (ptr_sum > 7'd64) begin
-          pops      = 2'd2;
-          drop_next = ~word_last[1];
-        end else begin
-          pops      = 2'd1;
-          drop_next = ~word_last[0];
-        end
-      end else if (ptr_sum >= 7'd64 && !word_last[0]) begin
-        pops     = 2'd1;
-        ptr_next = ptr_sum - 7'd64;
-      end else begin
-        ptr_next = ptr_sum;
-      end
-    end
-
-    // Padding words and the words after an error leave one per cycle
-    if (drop && word_valid[0] && pops == 2'd0) begin
-      pops     = 2'd1;
-      ptr_next = '0;
-      if (word_last[0]) drop_next = 1'b0;
-    end
-  end
+  assign mapped = (error_run | bad_code) ? 8'd0 : value;
 
   // REFILL
-  logic [2:0]  shifted_valid;
   logic [2:0]  valid_next;
-  logic [2:0]  take_head;
 
   assign head_pop = head_valid & ~word_valid[2];
 
-  assign shifted_valid = word_valid >> pops;
-  assign take_head[0]  = head_pop & ~shifted_valid[0];
-  assign take_head[1]  = head_pop & ~shifted_valid[1] & shifted_valid[0];
-  assign take_head[2]  = head_pop & ~shifted_valid[2] & shifted_valid[1];
-  assign valid_next    = shifted_valid | take_head;
+  // As for the words, the valid bits are formed for each count of pops before the count is known
+  logic [2:0] valid_by_pops [3];
+
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      logic [2:0] shifted;
+      shifted = word_valid >> p;
+      valid_by_pops[p] = shifted | {head_pop & ~shifted[2] & shifted[1],
+                                    head_pop & ~shifted[1] & shifted[0],
+                                    head_pop & ~shifted[0]};
+    end
+  end
+
+  assign valid_next = valid_by_pops[pops];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -147,15 +178,34 @@ module code_unpacker (
     end
   end
 
+  // The next value of each word is formed for every count of pops from registered state, so the
+  // count only selects. A word that stays empty may take the head's data without effect.
+  logic [64:0] stay [3];
+  logic [64:0] move_one [3];
+  logic [64:0] move_two [3];
+  logic [64:0] head_word;
+
+  assign head_word = {head_last, head_data};
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      stay[i]     = word_valid[i] ? {word_last[i], word_data[i]} : head_word;
+      move_one[i] = head_word;
+      move_two[i] = head_word;
+    end
+    move_one[0] = word_valid[1] ? {word_last[1], word_data[1]} : head_word;
+    move_one[1] = word_valid[2] ? {word_last[2], word_data[2]} : head_word;
+    move_two[0] = word_valid[2] ? {word_last[2], word_data[2]} : head_word;
+  end
+
   always_ff @(posedge clk) begin
-    if (take_head[0])       {word_last[0], word_data[0]} <= {head_last, head_data};
-    else if (pops == 2'd1)  {word_last[0], word_data[0]} <= {word_last[1], word_data[1]};
-    else if (pops == 2'd2)  {word_last[0], word_data[0]} <= {word_last[2], word_data[2]};
-
-    if (take_head[1])       {word_last[1], word_data[1]} <= {head_last, head_data};
-    else if (pops == 2'd1)  {word_last[1], word_data[1]} <= {word_last[2], word_data[2]};
-
-    if (take_head[2])       {word_last[2], word_data[2]} <= {head_last, head_data};
+    for (int i = 0; i < 3; i++) begin
+      case (pops)
+        2'd0:    {word_last[i], word_data[i]} <= stay[i];
+        2'd1:    {word_last[i], word_data[i]} <= move_one[i];
+        default: {word_last[i], word_data[i]} <= move_two[i];
+      endcase
+    end
   end
 
   // Two words leave only when the finished code ended inside the second one

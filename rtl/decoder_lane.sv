@@ -33,18 +33,17 @@ module decoder_lane #(
   logic              p1_valid, p2_valid, p3_valid, p4_valid, w_valid;
   logic [9:0]        p1_slot, p2_slot, p3_slot, p4_slot, w_slot;
   logic [8:0]        p2_context, p3_context, p4_context, w_context;
-  logic [10:0]       p2_triple, p3_triple, p4_triple, w_triple;
   logic              p2_negative, p3_negative, p4_negative;
   logic [7:0]        p2_median, p3_median;
   logic [31:0]       p2_other_word;
   logic              p2_bypass;
-  logic [31:0]       p3_word, p4_word, w_word;
+  logic [31:0]       p3_word, w_word;
   logic [2:0]        p3_k;
   logic [7:0]        p4_prediction;
   logic [7:0]        p4_mapped;
   logic              p4_special;
   logic [7:0]        line [64];      // reconstructed pixels, line[0] is P4's output
-  logic [7:0]        ra, rb, rc, rd; // neighbours of the slot in P1
+  logic [7:0]        ra, rb;         // neighbours of the slot in P1
   logic [7:0]        first_column [4];
   logic [CONTEXTS-1:0] context_seen;
 
@@ -65,7 +64,10 @@ module decoder_lane #(
   assign code_wait   = p3_valid & ~code_ready;
   assign output_wait = w_valid & ~pix_ready;
   assign advance     = ~code_wait & ~output_wait;
-  assign step        = advance & p3_valid & ~rst;
+
+  // Reset is left out of step, because it overrides the unpacker's state anyway and arrives late
+  // from the pin in test mode
+  assign step        = advance & p3_valid;
   assign gate_enable = rst | clear | (~pipe_empty & advance);
 
   assign start_ready = ~start_pending;
@@ -146,27 +148,49 @@ module decoder_lane #(
   end
 
   // P1 NEIGHBOURS
-  // The neighbours are selected one cycle ahead and registered, so P1 starts
-  // from flops. The line has moved one place by the time the slot reaches P1.
-  logic [9:0] next_slot;
-  logic       next_top;
+  // Rb, Rc and Rd are taken from the line three cycles ahead of P1, so that the terms without
+  // Ra can be formed in the two cycles between. The line has moved two places by then.
+  logic [9:0] early_slot;
+  logic       early_zero;
+  logic [3:0] early_column;
+  logic [7:0] early_b, early_c, early_d;
+  logic [7:0] ahead_b;
+  logic [7:0] ahead_b_minus_c;
+  logic       ahead_c_at_least_b, ahead_c_at_most_b;
   logic [3:0] next_column;
   logic [7:0] next_b;
   logic [7:0] pixel;
 
-  assign next_slot   = clear ? 10'd0 : p1_slot + 10'd1;
-  assign next_top    = next_slot[9:6] == 4'd0;
-  assign next_column = next_slot[5:2];
-  assign next_b      = next_top ? 8'd0 : line[59];
+  // In the cycle of clear the slot three ahead is slot 2, in the top row
+  assign early_slot   = p1_slot + 10'd3;
+  assign early_zero   = clear | (early_slot[9:6] == 4'd0);
+  assign early_column = early_slot[5:2];
+
+  always_ff @(posedge gated_clk) begin
+    if (early_zero)                 early_b <= 8'd0;
+    else                            early_b <= line[57];
+    if (early_zero)                 early_d <= 8'd0;
+    else if (early_column == 4'd15) early_d <= line[57];
+    else                            early_d <= line[53];
+    if (early_zero)                 early_c <= 8'd0;
+    else if (early_column == 4'd0)  early_c <= first_column[early_slot[1:0]];
+    else                            early_c <= line[61];
+  end
+
+  // Slot 1 has no cycle three ahead in its group, and slot 0 none two ahead. Both are in the
+  // top row, where every neighbour is 0.
+  always_ff @(posedge gated_clk) begin
+    ahead_b            <= clear ? 8'd0 : early_b;
+    ahead_b_minus_c    <= clear ? 8'd0 : early_b - early_c;
+    ahead_c_at_least_b <= clear | (early_c >= early_b);
+    ahead_c_at_most_b  <= clear | (early_c <= early_b);
+  end
+
+  assign next_column = clear ? 4'd0 : 4'((p1_slot + 10'd1) >> 2);
+  assign next_b      = clear ? 8'd0 : ahead_b;
 
   always_ff @(posedge gated_clk) begin
     rb <= next_b;
-    if (next_top)                  rd <= 8'd0;
-    else if (next_column == 4'd15) rd <= line[59];
-    else                           rd <= line[55];
-    if (next_top)                  rc <= 8'd0;
-    else if (next_column == 4'd0)  rc <= first_column[next_slot[1:0]];
-    else                           rc <= line[63];
     ra <= (next_column == 4'd0) ? next_b : pixel;
   end
 
@@ -176,31 +200,41 @@ module decoder_lane #(
   end
 
   // P1 CONTEXT AND PREDICTION
-  logic [8:0]  context_index;
-  logic [10:0] context_triple;
-  logic        negative;
-  logic [7:0]  median;
-  logic        bypass_hit;
+  logic [8:0] context_index;
+  logic       negative;
+  logic       ra_above_rc, ra_below_rc;
+  logic [7:0] b_minus_c;
+  logic       c_at_least_b, c_at_most_b;
+  logic [7:0] median;
+  logic       bypass_hit;
 
   context_quantizer u_context_quantizer (
-    .ra             (ra),
-    .rb             (rb),
-    .rc             (rc),
-    .rd             (rd),
-    .context_index  (context_index),
-    .context_triple (context_triple),
-    .negative       (negative)
+    .clk           (gated_clk),
+    .start         (clear),
+    .early_rb      (early_b),
+    .early_rc      (early_c),
+    .early_rd      (early_d),
+    .ra            (ra),
+    .context_index (context_index),
+    .negative      (negative),
+    .ra_above_rc   (ra_above_rc),
+    .ra_below_rc   (ra_below_rc)
   );
 
-  always_comb begin
-    if (rc >= ra && rc >= rb)      median = (ra < rb) ? ra : rb;
-    else if (rc <= ra && rc <= rb) median = (ra > rb) ? ra : rb;
-    else                           median = ra + rb - rc;
+  // Median terms without Ra
+  always_ff @(posedge gated_clk) begin
+    b_minus_c    <= clear ? 8'd0 : ahead_b_minus_c;
+    c_at_least_b <= clear | ahead_c_at_least_b;
+    c_at_most_b  <= clear | ahead_c_at_most_b;
   end
 
-  // The bypass compare uses the quantized values and not the index, so the index adder
-  // lies only on the path to the read address
-  assign bypass_hit = w_valid & (w_triple == context_triple);
+  always_comb begin
+    if (!ra_above_rc && c_at_least_b)     median = (ra < rb) ? ra : rb;
+    else if (!ra_below_rc && c_at_most_b) median = (ra > rb) ? ra : rb;
+    else                                  median = ra + b_minus_c;
+  end
+
+  assign bypass_hit = w_valid & (w_context == context_index);
 
   // The write register moves on at this edge, so its word is copied here and not read in P2
   always_ff @(posedge gated_clk) begin
@@ -208,7 +242,6 @@ module decoder_lane #(
     p2_negative   <= negative;
     p2_median     <= median;
     p2_other_word <= bypass_hit ? w_word : INITIAL_WORD;
-    p2_triple     <= context_triple;
     p2_bypass     <= bypass_hit;
   end
 
@@ -232,19 +265,19 @@ module decoder_lane #(
   end
 
   // P2 STATISTICS
-  // Least k with N << k >= A, held at 7. With Q = A >> k, that is Q <= N when the
-  // bits shifted out are zero and Q < N otherwise, so only 6-bit compares follow the read.
+  // Least k with N << k >= A, held at 7. That is the least k with (A - 1) >> k <= N - 1, or 0
+  // for A = 0, so the read data meets no incrementer and only 5-bit compares. A - 1 is formed
+  // bit by bit from the zero tests of the lower bits, to keep a borrow chain off the read path.
   function automatic logic [2:0] golomb_k(input logic [12:0] a, input logic [4:0] count_less_one);
-    logic [5:0]  n;
-    logic [12:0] quotient;
-    n = {1'b0, count_less_one} + 6'd1;
+    logic [13:0] lower_zero;
+    logic [12:0] less_one;
+    logic [6:0]  fits;
+    for (int i = 0; i <= 13; i++) lower_zero[i] = (14'(a) & ((14'd1 << i) - 14'd1)) == 14'd0;
+    for (int i = 0; i < 13; i++)  less_one[i] = a[i] ^ lower_zero[i];
+    for (int j = 0; j < 7; j++)   fits[j] = lower_zero[13] | ((less_one >> j) <= 13'(count_less_one));
     golomb_k = 3'd7;
     for (int j = 6; j >= 0; j--) begin
-      quotient = a >> j;
-      if (quotient[12:6] == 7'd0) begin
-        if (((a & ((13'd1 << j) - 13'd1)) == 13'd0) ? quotient[5:0] <= n : quotient[5:0] < n)
-          golomb_k = 3'(j);
-      end
+      if (fits[j]) golomb_k = 3'(j);
     end
   endfunction
 
@@ -253,21 +286,7 @@ module decoder_lane #(
   logic seen;
   logic use_memory;
 
-  always_comb begin
-    logic [4:0] hot1;
-    logic [8:0] hot2, hot3;
-    for (int v = 0; v < 5; v++) hot1[v] = p2_triple[10:8] == 3'(v);
-    for (int v = 0; v < 9; v++) begin
-      hot2[v] = p2_triple[7:4] == 4'(v - 4);
-      hot3[v] = p2_triple[3:0] == 4'(v - 4);
-    end
-    seen = 1'b0;
-    for (int q1 = 0; q1 < 5; q1++)
-      for (int q2 = -4; q2 < 5; q2++)
-        for (int q3 = -4; q3 < 5; q3++)
-          if (81 * q1 + 9 * q2 + q3 >= 0)
-            seen = seen | (context_seen[81 * q1 + 9 * q2 + q3] & hot1[q1] & hot2[q2 + 4] & hot3[q3 + 4]);
-  end
+  assign seen = context_seen[p2_context];
 
   assign use_memory = ~p2_bypass & seen;
 
@@ -280,7 +299,6 @@ module decoder_lane #(
 
   always_ff @(posedge gated_clk) begin
     p3_context  <= p2_context;
-    p3_triple   <= p2_triple;
     p3_negative <= p2_negative;
     p3_median   <= p2_median;
     p3_word     <= word;
@@ -311,10 +329,8 @@ module decoder_lane #(
 
   always_ff @(posedge gated_clk) begin
     p4_context    <= p3_context;
-    p4_triple     <= p3_triple;
     p4_negative   <= p3_negative;
     p4_prediction <= prediction;
-    p4_word       <= p3_word;
     p4_mapped     <= mapped;
     p4_special    <= special;
   end
@@ -327,9 +343,10 @@ module decoder_lane #(
   assign pixel  = p4_negative ? p4_prediction - errval : p4_prediction + errval;
 
   statistics_update u_statistics_update (
-    .word_in  (p4_word),
-    .errval   (errval),
-    .word_out (updated_word)
+    .clk       (gated_clk),
+    .next_word (p3_word),
+    .errval    (errval),
+    .word_out  (updated_word)
   );
 
   // The line moves one place per slot, which holds only because a group has no bubbles
@@ -340,7 +357,6 @@ module decoder_lane #(
 
   always_ff @(posedge gated_clk) begin
     w_context <= p4_context;
-    w_triple  <= p4_triple;
     w_word    <= updated_word;
   end
 

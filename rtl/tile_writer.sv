@@ -49,6 +49,11 @@ module tile_writer #(
   logic [1:0]       head_bank [LANES];
   logic [LANES-1:0] last_pixel;
 
+  // Bank of a queue entry, from the low row bits and the word
+  function automatic logic [1:0] bank_of(input logic [3:0] row_word);
+    return row_word[3:2] + row_word[1:0];
+  endfunction
+
   for (genvar l = 0; l < LANES; l++) begin : gen_lane
     logic [7:0] data;
     logic [1:0] tile;
@@ -62,8 +67,6 @@ module tile_writer #(
     assign push[l]       = accept[l] & (index[1:0] == 2'd3);
     assign last_pixel[l] = accept[l] & (tile == 2'd3) & (index == 8'hff);
     assign push_entry[l] = {pixel_set[l], tile, index[7:4], index[3:2], data, packing[l][tile]};
-    assign head[l]       = queue[l][queue_read[l]];
-    assign head_bank[l]  = head[l][EW-8 -: 2] + head[l][EW-6 -: 2];
 
     // PACKING
     always_ff @(posedge clk) begin
@@ -80,6 +83,20 @@ module tile_writer #(
     // BURST QUEUE
     always_ff @(posedge clk) begin
       if (push[l]) queue[l][queue_write[l]] <= push_entry[l];
+    end
+
+    // The head entry and its bank are kept in registers of their own, so the arbitration
+    // starts from flops. A pushed entry becomes the head when the queue is empty after this
+    // cycle's pop. Both choices are made before the late pop selects between them.
+    logic [EW-1:0] after_pop;
+    logic [EW-1:0] no_pop;
+
+    assign after_pop = (queue_count[l] == 3'd1) ? push_entry[l] : queue[l][queue_read[l] + 2'd1];
+    assign no_pop    = (queue_count[l] == 3'd0) ? push_entry[l] : head[l];
+
+    always_ff @(posedge clk) begin
+      head[l]      <= pop[l] ? after_pop : no_pop;
+      head_bank[l] <= pop[l] ? bank_of(after_pop[EW-6 -: 4]) : bank_of(no_pop[EW-6 -: 4]);
     end
 
     always_ff @(posedge clk) begin
@@ -108,26 +125,40 @@ module tile_writer #(
   end
 
   // BANK ARBITRATION
-  // Each bank serves the lanes whose queue head it holds, in turn from its pointer.
+  // Each bank serves the lanes whose queue head it holds, in turn from its pointer. Every lane's
+  // grant is formed at once from the requests of the lanes ahead of it, not by a chain.
   logic [LW-1:0]    turn [4];
   logic [3:0]       grant_valid;
   logic [LW-1:0]    grant_lane [4];
+  logic [LANES-1:0] request [4];
+  logic [LANES-1:0] grant [4];
+
+  // Lane m comes before lane l when the pointer is at t
+  function automatic logic comes_before(input logic [LW-1:0] t, input int m, input int l);
+    int m_distance, l_distance;
+    m_distance = (m - int'(t) + LANES) % LANES;
+    l_distance = (l - int'(t) + LANES) % LANES;
+    return m_distance < l_distance;
+  endfunction
 
   always_comb begin
     pop = '0;
     for (int b = 0; b < 4; b++) begin
-      grant_valid[b] = 1'b0;
-      grant_lane[b]  = '0;
-      for (int k = LANES - 1; k >= 0; k--) begin
-        int l;
-        l = int'(turn[b]) + k;
-        if (l >= LANES) l = l - LANES;
-        if (queue_count[l] != '0 && head_bank[l] == 2'(b)) begin
-          grant_valid[b] = 1'b1;
-          grant_lane[b]  = LW'(l);
+      for (int l = 0; l < LANES; l++) request[b][l] = (queue_count[l] != '0) && (head_bank[l] == 2'(b));
+      for (int l = 0; l < LANES; l++) begin
+        logic blocked;
+        blocked = 1'b0;
+        for (int m = 0; m < LANES; m++) begin
+          if (m != l) blocked = blocked | (request[b][m] & comes_before(turn[b], m, l));
         end
+        grant[b][l] = request[b][l] & ~blocked;
       end
-      if (grant_valid[b]) pop[grant_lane[b]] = 1'b1;
+      grant_valid[b] = |grant[b];
+      grant_lane[b]  = '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (grant[b][l]) grant_lane[b] = grant_lane[b] | LW'(l);
+      end
+      pop = pop | grant[b];
     end
   end
 

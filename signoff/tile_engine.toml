@@ -1,10 +1,14 @@
 include = "signoff/tile_engine.limits.toml"
 design = "design.json"
 
+[vars]
+synth_dir = "build/synth"
+layout_dir = "build/pnr"
+
 [files]
-synth = "build/synth/tile_engine.v"
-def = "build/pnr/tile_engine.def"
-gds = "build/pnr/tile_engine.gds"
+synth = "$synth_dir/tile_engine.v"
+def = "$layout_dir/tile_engine.def"
+gds = "$layout_dir/tile_engine.gds"
 
 [[mode]]
 name = "func"
