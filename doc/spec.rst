@@ -372,11 +372,14 @@ soon as ``rst_n`` falls and releases it at the second rising edge of ``clk``
 after ``rst_n`` rises. The flops that drive ``in_ready``, ``out_valid`` and the
 flags are cleared asynchronously by that output, so no transfer is accepted or
 offered at the first edge after ``rst_n`` falls. All other state takes the
-reset synchronously, and reset forces every clock gate open.
+reset synchronously from one more flop behind the synchronizer, so the fall of
+``rst_n`` reaches only clear pins and the reset network is an ordinary
+one-cycle path. Reset forces every clock gate open.
 
 The minimum reset length is four rising edges of ``clk`` with ``rst_n`` low.
-That covers the clock gates' latches (one edge to open), the synchronous reset
-of the gated registers (one more) and margin. After reset every group, FIFO,
+That covers the reset flop (one edge), the clock gates' latches, which open in
+the low phase after it, the synchronous reset of the gated registers (one more
+edge) and margin. After reset every group, FIFO,
 queue, configuration field, counter and flag is clear, and the statistics and
 tile memories hold no meaning. ``in_ready`` rises, and ``flag_idle`` reads 1, no later
 than the fourth rising edge after ``rst_n`` rises. While ``out_valid`` is 0 the

@@ -16,6 +16,11 @@ module reset_sync (
 
   // In test mode the tester drives reset straight from the pin
   assign rst_async_n = test_mode ? rst_n : stage[1];
-  assign rst         = ~rst_async_n;
+
+  // The block's synchronous reset leaves a plain flop, so the fall of rst_n reaches only clear pins
+  // and the reset network is timed as one ordinary clock cycle.
+  always_ff @(posedge clk) begin
+    rst <= ~rst_async_n;
+  end
 
 endmodule
