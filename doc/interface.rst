@@ -25,8 +25,8 @@ in_last        in   1      north  5.0 / 0 ns           n/a
 in_data        in   64     north  5.0 / 0 ns           n/a
 in_ready       out  1      north  5.0 / 0 ns           0
 out_valid      out  1      north  5.0 / 0 ns           0
-out_status     out  1      north  5.0 / 0 ns           not defined
-out_last       out  1      north  5.0 / 0 ns           not defined
+out_status     out  1      north  5.0 / 0 ns           0
+out_last       out  1      north  5.0 / 0 ns           0
 out_data       out  64     north  5.0 / 0 ns           not defined
 out_addr       out  24     north  5.0 / 0 ns           not defined
 out_ready      in   1      north  5.0 / 0 ns           n/a
