@@ -53,11 +53,14 @@ proc clear_of_macros {x y} {
     return [list $x $y]
 }
 
-proc add_clock_buffer {name x y} {
+proc add_clock_buffer {name x y {master ""}} {
+    if {$master eq ""} {
+        set master $::clock_master
+    }
     lassign [clear_of_macros $x $y] x y
-    set inst [odb::dbInst_create [block] $::clock_master $name]
+    set inst [odb::dbInst_create [block] $master $name]
     $inst setOrient R0
-    $inst setLocation [expr {int($x) - [$::clock_master getWidth] / 2}] [expr {int($y) - [$::clock_master getHeight] / 2}]
+    $inst setLocation [expr {int($x) - [$master getWidth] / 2}] [expr {int($y) - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
     return $inst
 }
@@ -68,9 +71,9 @@ proc add_net {name} {
     return [odb::dbNet_create [block] $name]
 }
 
-# Buffers in a chain along a path of points, one at the start of each of count
-# equal pieces, so that each drives its piece of wire.
-proc buffer_path {prefix points count input} {
+# Cells in a chain along a path of points, one at the start of each equal
+# piece, so that each drives its piece of wire. The list gives one master a piece.
+proc buffer_path {prefix points masters input} {
     set length 0.0
     set segments {}
     foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
@@ -78,6 +81,7 @@ proc buffer_path {prefix points count input} {
         lappend segments [list $from $to $step]
         set length [expr {$length + $step}]
     }
+    set count [llength $masters]
     set net $input
     for {set index 0} {$index < $count} {incr index} {
         set target [expr {$length * $index / $count}]
@@ -93,10 +97,10 @@ proc buffer_path {prefix points count input} {
             }
             set walked [expr {$walked + $step}]
         }
-        set buffer [add_clock_buffer ${prefix}_$index $x $y]
+        set buffer [add_clock_buffer ${prefix}_$index $x $y [lindex $masters $index]]
         [$buffer findITerm A] connect $net
         set net [add_net ${prefix}_${index}_output]
-        [$buffer findITerm X] connect $net
+        [$buffer getFirstOutput] connect $net
         lappend ::trunk_nets $net
         lappend ::trunk_cells $buffer
     }
@@ -177,20 +181,27 @@ foreach gate $gates {
 }
 
 # TRUNK
-# A buffer at the pin drives the wire to the centre of the core along the
+# Inverters repeat the trunk from the pin to the centre of the core, along the
 # channel between the west lane SRAMs and through the rotator channel. At ss a
-# clock buffer costs about 0.4 ns and a millimetre of double-width met3 some
-# 20 ps, so the trunk and branches use as few stages as the slew allows. The
-# trunk ends on one branch buffer for each tap at the centre, each branch of the
-# same stage count, so every tap sees the same number of stages from the pin.
+# clock inverter drives its piece of wire in well under half the time of a clock
+# buffer, whose first stage adds about 0.25 ns.
+set clock_inverter [[ord::get_db] findMaster $CLOCK_INVERTER]
+if {($TRUNK_INVERTERS + $BRANCH_INVERTERS) % 2} {
+    error "the trunk and a branch must hold an even number of inverters"
+}
 set trunk_nets [list $clock_net]
 set trunk_cells {}
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set center_net [buffer_path ${CLOCK_PREFIX}_trunk [list [list $pin_x $trunk_y] [list $center_x $trunk_y]] $TRUNK_BUFFERS $clock_net]
+set center_net [buffer_path ${CLOCK_PREFIX}_trunk [list [list $pin_x $trunk_y] [list $center_x $trunk_y]] \
+    [lrepeat $TRUNK_INVERTERS $clock_inverter] $clock_net]
 
 # BRANCHES
-# Lane and cluster branches run along the trunk's row and then north or south.
-# Band branches climb the gap between the bank columns first.
+# Every branch starts with a clock buffer at the centre, which keeps the load on
+# the last trunk inverter small, and goes on with the same number of inverters,
+# so every tap sees the same stages from the pin. Lane and cluster branches run
+# along the trunk's row and then north or south. Band branches climb the gap
+# between the bank columns first.
+set branch_masters [concat [list $clock_master] [lrepeat $BRANCH_INVERTERS $clock_inverter]]
 set branch_nets [dict create]
 dict for {tap point} $taps {
     lassign $point x y
@@ -199,7 +210,7 @@ dict for {tap point} $taps {
     } else {
         set path [list [list $center_x $trunk_y] [list $x $trunk_y] [list $x $y]]
     }
-    dict set branch_nets $tap [buffer_path ${CLOCK_PREFIX}_branch_$tap $path $BRANCH_BUFFERS $center_net]
+    dict set branch_nets $tap [buffer_path ${CLOCK_PREFIX}_branch_$tap $path $branch_masters $center_net]
     puts [format "tap %-13s at %8.1f %8.1f, branch %6.0f um" $tap [expr {$x / $dbu}] [expr {$y / $dbu}] \
         [expr {(abs($x - $center_x) + abs($y - $trunk_y)) / $dbu}]]
 }
@@ -275,6 +286,84 @@ clock_tree_synthesis -clk_nets $leaf_nets -buf_list $CTS_BUFFERS -root_buf $CLOC
 if {[info exists ::env(PNR_HOOKS)]} {
     source $::env(PNR_HOOKS)/cts_tree.tcl
 }
+
+# DELAY ON EARLY TAPS
+# The trees below the taps differ in depth and span, so the taps that come out
+# early get clock buffers in front of them until every tap's latest sink is
+# within a step of the latest of all, as first measured. A count is rounded
+# down from 0.7 of a step, since each buffer also slows the tap's input edge.
+proc sinks_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {__clk(buf|inv)_} [[$inst getMaster] getName]]} {
+            lappend found {*}[sinks_below [[$inst getFirstOutput] getNet]]
+        } else {
+            lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $found
+}
+
+proc latest_below {root} {
+    set latest 0.0
+    foreach name [sinks_below [[$root getFirstOutput] getNet]] {
+        set arrival [get_property [get_pins $name] arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            set latest [expr {max($latest, $arrival)}]
+        }
+    }
+    return $latest
+}
+
+set delay_master [[ord::get_db] findMaster $DELAY_BUFFER]
+set roots [concat [lmap tap [dict keys $taps] {[block] findInst ${CLOCK_PREFIX}_tap_$tap}] $gates]
+set delay_cells {}
+unset_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
+unset_dont_touch [get_nets [lmap net [lrange $trunk_nets 1 end] {$net getName}]]
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set latest [dict create]
+    foreach root $roots {
+        dict set latest $root [latest_below $root]
+    }
+    if {$round == 0} {
+        set target [tcl::mathfunc::max {*}[dict values $latest]]
+    }
+    set added 0
+    foreach root $roots {
+        set delays [expr {int(($target - [dict get $latest $root]) / $DELAY_STEP + 0.3)}]
+        puts [format "round %d: %-45s latest %.3f ns, %d delay buffers" $round [$root getName] \
+            [dict get $latest $root] $delays]
+        set input [expr {[string match *sdlclkp* [[$root getMaster] getName]] ? "CLK" : "A"}]
+        for {set index 0} {$index < $delays} {incr index} {
+            set iterm [$root findITerm $input]
+            set net [$iterm getNet]
+            set name ${CLOCK_PREFIX}_delay_[llength $delay_cells]
+            set cell [odb::dbInst_create [block] $delay_master $name]
+            lassign [$root getLocation] x y
+            $cell setLocation $x [expr {$y - [$delay_master getHeight]}]
+            $cell setPlacementStatus PLACED
+            [$cell findITerm A] connect $net
+            $iterm disconnect
+            set output [add_net ${name}_output]
+            $output setSigType CLOCK
+            [$cell findITerm X] connect $output
+            $iterm connect $output
+            lappend delay_cells $cell
+            incr added
+        }
+    }
+    if {$added == 0} {
+        break
+    }
+    detailed_placement
+}
+set_dont_touch [get_cells [lmap inst [concat $trunk_cells $delay_cells] {$inst getName}]]
+set_dont_touch [get_nets [lmap net [lrange $trunk_nets 1 end] {$net getName}]]
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean arrival at the port registers, so the

@@ -71,13 +71,16 @@ set PLACE_PADDING      {sky130_fd_sc_hd__conb_1 1}
 # CLOCK TREE
 set CLOCK_PREFIX       clock
 set CLOCK_BUFFER       sky130_fd_sc_hd__clkbuf_16
-set TRUNK_BUFFERS      1           ;# at the pin, each driving an equal piece of the way to the centre
-set BRANCH_BUFFERS     1           ;# from the centre to each tap, the same count on every branch
+set CLOCK_INVERTER     sky130_fd_sc_hd__clkinv_16
+set TRUNK_INVERTERS    3           ;# from the pin, each driving an equal piece of the way to the centre
+set BRANCH_INVERTERS   1           ;# after the buffer at the centre, the same count on every branch
 set TAP_CLEARANCE      12.0        ;# tap and branch buffers kept this far from a macro
 set CTS_MAX_SKEW       0.25        ;# below the taps, at ss
 set CTS_MAX_SLEW       0.25        ;# at register clock pins, at ss
-set CTS_BUFFERS        {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set CTS_BUFFERS        {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set TRUNK_RULE_LAYERS  met3:met4
+set DELAY_BUFFER       sky130_fd_sc_hd__clkbuf_2
+set DELAY_STEP         0.20        ;# ns a delay buffer adds in front of a tap, at ss
 
 # TIMING REPAIR
 set HOLD_MARGIN        0.05

@@ -8,3 +8,6 @@ layout_first_place,2026-12-25,0c31553 with uncommitted RTL and layout files,glob
 layout_revb_trial,2026-12-25,0c31553 with uncommitted RTL and layout files,global route,-0.72,-2.47,0.30,15,,642167,56451,rev B pins on a copy of the rev A floorplan; 0 overflow in the east third of the north band; 39 gcells with the pins moved on placed rev A; runs/layout_revb_trial.rst
 layout_route_trunk4,2026-12-25,2f822b7 with uncommitted RTL and layout files,clock tree,0.72,0.0,0.07,,,654803,57671,hand trunk with four trunk and two branch buffers a tap; tree latency 1.05 to 2.37 ns below the roots at ss; runs/layout_route.rst
 layout_route,2026-12-25,2f822b7 with uncommitted RTL and layout files,GDS,0.87,0.0,0.10,0,0,654735,58438,one trunk and one branch buffer a tap; routed with 0 markers and 0 antennas; clock insertion 4.14 ns and skew 1.40 ns at ss miss 3.5 and 0.6; runs/layout_route.rst
+layout_clock_inverters,2026-12-25,b15e185 with uncommitted RTL and layout files,GDS,0.751,0.0,0.062,0,0,,,inverter trunk and inverters in the tree below the taps; clock 3.540 ns and skew 0.783 ns at ss miss 3.5 and 0.6; runs/layout_clock.rst
+layout_clock_regions,2026-12-25,b15e185 with uncommitted RTL and layout files,clock tree,-4.46,-11.47,,,,,,lane regions of strip and free rows beside the SRAM; P2 of lane 1 missed by 4.46 ns at placement and lane 0 gated tree 4.56 ns; dropped; runs/layout_clock.rst
+layout_clock_balanced,2026-12-25,b15e185 with uncommitted RTL and layout files,GDS,0.736,0.0,0.094,0,0,654544,57832,inverter trunk and tree with delay buffers on early taps; estimate 3.431 to 3.666 ns at ss; clock check sessions stopped with STA-2204; runs/layout_clock.rst
