@@ -9,7 +9,7 @@ from collections import deque
 from tile_model import (ADDRESS_MASK, CHUNKS, LANES, SLOTS, TILE, Engine, GroupState,
                         chunk_header, config_words, context, decode_chunk, encode_chunk,
                         encode_slot, golomb_code, golomb_k, group_word, header, map_error,
-                        modulo_error, neighbours, pack_bits, status_word, tile_beats)
+                        modulo_error, neighbours, pack_bits, status_word, tile_beats, update)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
@@ -102,6 +102,32 @@ def worst_group(rng):
                 score = golomb_k(a, n) * 1000 + a * 64 // n
             scored.append((score, abs(errval), rng.random(), errval))
         state.finish(slot, min(scored)[3])
+    return state.tiles
+
+
+def bias_group(rng, direction):
+    """Chooses every pixel for an Errval of 32 or more in the given direction.
+
+    Each such update moves C of its context one step towards 127 or -128, and the pixel
+    steers the next one of its tile to the context with C furthest along, so a few
+    contexts reach the limit early and keep hitting it.
+    """
+    state = GroupState()
+    errvals = range(32, 128) if direction > 0 else range(-128, -31)
+    for _ in range(SLOTS):
+        slot = state.begin()
+        tile = state.tiles[slot.tile]
+        r, c = divmod(slot.pixel, TILE)
+        scored = []
+        for errval in errvals:
+            value = (slot.predicted + slot.sign * errval) % 256
+            score = 0
+            if c < TILE - 1:
+                tile[slot.pixel] = value
+                index, _ = context(*neighbours(tile, r, c + 1))
+                score = -direction * state.stats[index][2]
+            scored.append((score, rng.random(), errval))
+        state.finish(slot, min(scored)[2])
     return state.tiles
 
 
@@ -603,21 +629,26 @@ def case_dup_start():
 
 
 def case_early_last():
-    """in_last early on a chunk (cut after two of its words) and on a configuration."""
+    """in_last early on a chunk (cut after two of its words, or on its header) and on a configuration."""
     new_base, new_stride = (1 << 23) + 0x1234, 640
 
     def jobs_for(rng):
         return {0: [Job(0, 0, 0, contone_group(rng, 4, 16), cut={8: 2}), Job(0, 4, 0, contone_group(rng))],
-                1: [Job(1, 4, 0, contone_group(rng)), Job(1, 0, 0, contone_group(rng))]}
+                1: [Job(1, 4, 0, contone_group(rng), cut={5: 0}), Job(1, 0, 0, contone_group(rng))]}
 
     def hook(stream, turn, lane):
         if (turn, lane) == (CHUNKS, 0):
             stream.packet([config_words(2, 8, 1, [])[0], new_base | new_stride << 32])
 
-    stream, engine = malformed_case(6006, hook, jobs_for, skip=(0,))
+    stream, engine = malformed_case(6006, hook, jobs_for, skip=(0, 1))
     groups = engine_groups(engine)
     assert [error[0] for error in groups[0].code_errors] == [8]
-    assert fault_reasons(engine) == ["early in_last", "code: code runs past the chunk", "early in_last"]
+    # A chunk with no payload word decodes every slot with M = 0 from its first
+    assert groups[1].code_errors == [(5, 0, "code runs past the chunk")]
+    bare = [i for i, (_, last, data) in enumerate(stream.words)
+            if last and data >> 60 == 4 and data >> 48 & 7 == 1 and stream.words[i - 1][1]]
+    assert len(bare) == 1, "no chunk header with in_last on lane 1"
+    assert fault_reasons(engine) == ["early in_last", "code: code runs past the chunk"] * 2 + ["early in_last"]
     assert (groups[2].sep, groups[2].base, groups[2].stride, groups[2].rotation) == (0, new_base, new_stride, 2)
     assert groups[3].sep == 1 and groups[3].base == groups[1].base and groups[3].rotation == 2
     return stream, engine
@@ -748,6 +779,83 @@ def case_small():
     assert not engine.error
     return stream, engine
 
+
+def clamp_hits(tiles, limit):
+    """Slots that find C at the limit with an update that would move it further."""
+    step = 1 if limit > 0 else -1
+    state = GroupState()
+    hits = 0
+    for _ in range(SLOTS):
+        slot = state.begin()
+        errval = modulo_error(slot.sign * (tiles[slot.tile][slot.pixel] - slot.predicted))
+        a, b, c, n = slot.stats
+        if c == limit and update((a, b, 0, n), errval)[2] == step:
+            hits += 1
+        state.finish(slot, errval)
+    return hits
+
+
+def case_clamp():
+    """C held at 127 and at -128, addresses that carry from bit 5 to 6, 11 to 12 and 17 to 18."""
+    rng = random.Random(8002)
+    stream = Stream()
+    # Bases and strides with runs of ones below bits 6, 12 and 18, so row steps and the
+    # second half of a row carry across them.
+    seps = [(0x7DF7DF, 0x7E0), (0xFBEFBE, 0x1041), (0x03FFFF, 0xFFFF), (0xBEFBFF, 0x7FF)]
+    stream.config(0, 8, 1, seps)
+    jobs = {lane: [Job(lane, 4 * (lane % 2), 0, bias_group(rng, 1 if lane % 2 == 0 else -1))]
+            for lane in range(LANES)}
+    stream.press(jobs)
+    engine = run_engine(stream)
+    check_lossless(engine, stream)
+    assert not engine.error
+    groups = engine_groups(engine)
+    up = [clamp_hits(g.state.tiles, 127) for g in groups if g.lane % 2 == 0]
+    down = [clamp_hits(g.state.tiles, -128) for g in groups if g.lane % 2 == 1]
+    assert min(up) >= 100 and min(down) >= 100, "C rarely sits at its limit"
+    carries = set()
+    for group in groups:
+        for raw in raw_addresses(group):
+            for bit in (6, 12, 18):
+                mask = (1 << bit) - 1
+                if (group.base & mask) + ((raw - group.base) & mask) > mask:
+                    carries.add(bit)
+    assert carries == {6, 12, 18}, "an address part never carries"
+    stream.notes = "C at 127 %d, at -128 %d" % (min(up), min(down))
+    return stream, engine
+
+
+def case_count():
+    """Over 256 group starts, most with every tile outside the band, then a status request
+    between two rounds of groups in the band."""
+    rng = random.Random(8003)
+    stream = Stream()
+    stream.config(2, 4, 12, separations(rng))
+    rows = iter(range(12))
+
+    def job(lane, inside):
+        values = [rng.randrange(256) for _ in range(4)]
+        if inside:
+            return Job(lane, 0, next(rows), flat_group(values))
+        if rng.random() < 0.5:
+            return Job(lane, 4 + rng.randrange(252), rng.randrange(256), flat_group(values))
+        return Job(lane, rng.randrange(256), 12 + rng.randrange(244), flat_group(values))
+
+    outside = 64
+    stream.press({lane: [job(lane, number >= outside) for number in range(outside + 2)]
+                  for lane in range(LANES)})
+    stream.status(0xC3)
+    stream.press({lane: [job(lane, True)] for lane in range(LANES)})
+    engine = run_engine(stream)
+    check_lossless(engine, stream)
+    assert not engine.error
+    status = [t for t in engine.tokens if not hasattr(t, "state")]
+    assert len(status) == 1 and status[0].groups == LANES * (outside + 2) > 256
+    assert engine.tokens[-5] is status[0]
+    assert sum(1 for g in engine_groups(engine) if g.tiles_in_band()) == 12
+    return stream, engine
+
+
 # CASE TABLE
 
 # A case holds at most one status request that gets a reply, because whether an earlier reply
@@ -780,6 +888,8 @@ CASES = [
     ("worst", case_worst),
     ("flat", case_flat),
     ("small", case_small),
+    ("clamp", case_clamp),
+    ("count", case_count),
 ]
 
 
