@@ -180,6 +180,113 @@ foreach gate $gates {
     dict set gate_tap $name lane_$lane
 }
 
+# LANE GATE COPIES
+# A lane's gated registers spread over about 1 mm by 0.5 mm, which costs the
+# tree below its gate one or two levels. The gate is copied once for each
+# cluster of those registers, and each copy stands at its cluster's centre.
+# Every copy shares the enable and test enable of the original.
+proc group_by_center {points iterms centers} {
+    for {set round 0} {$round < 30} {incr round} {
+        set groups [lrepeat [llength $centers] {}]
+        set sums [lrepeat [llength $centers] {0.0 0.0 0}]
+        foreach point $points iterm $iterms {
+            lassign $point x y
+            set best 0
+            set best_distance ""
+            set index 0
+            foreach center $centers {
+                set distance [expr {abs($x - [lindex $center 0]) + abs($y - [lindex $center 1])}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            lset groups $best [concat [lindex $groups $best] [list $iterm]]
+            lassign [lindex $sums $best] sx sy n
+            lset sums $best [list [expr {$sx + $x}] [expr {$sy + $y}] [incr n]]
+        }
+        set centers [lmap sum $sums center $centers {
+            lassign $sum sx sy n
+            expr {$n > 0 ? [list [expr {$sx / $n}] [expr {$sy / $n}]] : $center}
+        }]
+    }
+    return [list $centers $groups]
+}
+
+# Clusters start evenly along the longer side. A cluster with under a quarter
+# of the mean count is dissolved into its neighbours, since a few far sinks
+# would otherwise get a copy of their own at the end of a long wire.
+proc split_sinks {iterms count} {
+    set points [lmap iterm $iterms {lrange [$iterm getAvgXY] 1 2}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set order [lsort -real -index $axis $points]
+    set centers {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend centers [lindex $order [expr {int((double($index) + 0.5) * [llength $order] / $count)}]]
+    }
+    set floor [expr {[llength $iterms] / $count / 4}]
+    while 1 {
+        lassign [group_by_center $points $iterms $centers] centers groups
+        set kept [lmap center $centers group $groups {
+            if {[llength $group] < $floor} {
+                continue
+            }
+            set center
+        }]
+        if {[llength $kept] == [llength $centers]} {
+            break
+        }
+        set centers $kept
+    }
+    return [lmap group $groups center $centers {list $center $group}]
+}
+
+set gate_place [dict create]
+foreach gate $gates {
+    set name [$gate getName]
+    if {![regexp {gen_lane\\?\[(\d+)} $name -> lane]} {
+        continue
+    }
+    set gated {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend gated $iterm
+        }
+    }
+    set index 0
+    foreach cluster [split_sinks $gated $GATE_COPIES] {
+        lassign $cluster center members
+        if {[llength $members] == 0} {
+            continue
+        }
+        if {$index == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create [block] [$gate getMaster] ${CLOCK_PREFIX}_gate_lane_${lane}_$index]
+            foreach pin {GATE SCE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [add_net ${CLOCK_PREFIX}_gate_lane_${lane}_${index}_output]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach iterm $members {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            lappend gates $copy
+            dict set gate_tap [$copy getName] lane_$lane
+        }
+        dict set gate_place [$copy getName] [clear_of_macros {*}[lmap value $center {expr {round($value)}}]]
+        puts [format "gate copy %-45s %4d sinks at %8.1f %8.1f" [$copy getName] [llength $members] \
+            [expr {[lindex $center 0] / $dbu}] [expr {[lindex $center 1] / $dbu}]]
+        incr index
+    }
+}
+
 # TRUNK
 # Inverters repeat the trunk from the pin to the centre of the core, along the
 # channel between the west lane SRAMs and through the rotator channel. At ss a
@@ -197,26 +304,41 @@ set center_net [buffer_path ${CLOCK_PREFIX}_trunk [list [list $pin_x $trunk_y] [
 
 # BRANCHES
 # Every branch starts with a clock buffer at the centre, which keeps the load on
-# the last trunk inverter small, and goes on with the same number of inverters,
-# so every tap sees the same stages from the pin. Lane and cluster branches run
-# along the trunk's row and then north or south. Band branches climb the gap
-# between the bank columns first.
+# the last trunk inverter small, and goes on with the same number of inverters.
+# Lane and cluster branches run along the trunk's row and then north or south.
+# Band branches climb the gap between the bank columns first. The west lanes
+# leave the trunk after its second inverter instead of doubling back from the
+# centre, with the fewest inverters that keep the count even.
 set branch_masters [concat [list $clock_master] [lrepeat $BRANCH_INVERTERS $clock_inverter]]
 set branch_nets [dict create]
+set west_cell [lindex $trunk_cells [expr {$WEST_BRANCH_AFTER - 1}]]
+set west_net [lindex $trunk_nets $WEST_BRANCH_AFTER]
+set split_x [expr {[lindex [$west_cell getLocation] 0] + [[$west_cell getMaster] getWidth] / 2}]
+set west_masters [concat [list $clock_master] \
+    [lrepeat [expr {($TRUNK_INVERTERS + $BRANCH_INVERTERS - $WEST_BRANCH_AFTER) % 2}] $clock_inverter]]
 dict for {tap point} $taps {
     lassign $point x y
+    set start_x $center_x
+    set masters $branch_masters
+    set input $center_net
     if {[string match band_* $tap]} {
         set path [list [list $center_x $trunk_y] [list $center_x $y] [list $x $y]]
+    } elseif {[string match lane_* $tap] && $x < $center_x} {
+        set start_x $split_x
+        set masters $west_masters
+        set input $west_net
+        set path [list [list $split_x $trunk_y] [list $x $trunk_y] [list $x $y]]
     } else {
         set path [list [list $center_x $trunk_y] [list $x $trunk_y] [list $x $y]]
     }
-    dict set branch_nets $tap [buffer_path ${CLOCK_PREFIX}_branch_$tap $path $branch_masters $center_net]
+    dict set branch_nets $tap [buffer_path ${CLOCK_PREFIX}_branch_$tap $path $masters $input]
     puts [format "tap %-13s at %8.1f %8.1f, branch %6.0f um" $tap [expr {$x / $dbu}] [expr {$y / $dbu}] \
-        [expr {(abs($x - $center_x) + abs($y - $trunk_y)) / $dbu}]]
+        [expr {(abs($x - $start_x) + abs($y - $trunk_y)) / $dbu}]]
 }
 
-# Each tap buffer drives the free sinks near it, and the gates of its tap hang
-# on the same branch net beside it, so a gate counts as one level.
+# Each tap buffer drives the free sinks near it. The gates hang on their tap's
+# branch net, so a gate counts as one level. The rotator's gate stands beside
+# its tap buffer and the lane gates at their clusters' centres.
 set tap_nets [dict create]
 dict for {tap point} $taps {
     set buffer [add_clock_buffer ${CLOCK_PREFIX}_tap_$tap {*}$point]
@@ -230,8 +352,13 @@ foreach gate $gates {
     set iterm [$gate findITerm CLK]
     $iterm disconnect
     $iterm connect [dict get $branch_nets [dict get $gate_tap [$gate getName]]]
-    lassign [dict get $taps [dict get $gate_tap [$gate getName]]] x y
-    $gate setLocation [expr {int($x)}] [expr {int($y) + [micron 5.44]}]
+    if {[dict exists $gate_place [$gate getName]]} {
+        lassign [dict get $gate_place [$gate getName]] x y
+    } else {
+        lassign [dict get $taps [dict get $gate_tap [$gate getName]]] x y
+        set y [expr {$y + [micron 5.44]}]
+    }
+    $gate setLocation [expr {int($x)}] [expr {int($y)}]
 }
 
 # SINKS TO THE NEAREST TAP
@@ -253,6 +380,46 @@ foreach iterm $sinks {
 }
 foreach tap [lsort [array names count]] {
     puts [format "tap %-13s %5d free sinks" $tap $count($tap)]
+}
+
+# LANE TAP COPIES
+# The free sinks of a lane tap are split the same way, each cluster with a
+# clock buffer of its own at its centre on the lane's branch net.
+foreach tap [dict keys $taps] {
+    if {![string match lane_* $tap] || $TAP_COPIES < 2} {
+        continue
+    }
+    set net [dict get $tap_nets $tap]
+    set members {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend members $iterm
+        }
+    }
+    set index 0
+    foreach cluster [split_sinks $members $TAP_COPIES] {
+        lassign $cluster center group
+        if {[llength $group] == 0} {
+            continue
+        }
+        if {$index > 0} {
+            set point [clear_of_macros {*}[lmap value $center {expr {round($value)}}]]
+            set buffer [add_clock_buffer ${CLOCK_PREFIX}_tap_${tap}_$index {*}$point]
+            [$buffer findITerm A] connect [dict get $branch_nets $tap]
+            set copy_net [add_net ${CLOCK_PREFIX}_tap_${tap}_${index}_output]
+            [$buffer findITerm X] connect $copy_net
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            dict set taps ${tap}_$index $point
+            dict set tap_nets ${tap}_$index $copy_net
+            lappend trunk_cells $buffer
+        }
+        puts [format "tap copy %-13s %2d: %4d sinks at %8.1f %8.1f" $tap $index [llength $group] \
+            [expr {[lindex $center 0] / $dbu}] [expr {[lindex $center 1] / $dbu}]]
+        incr index
+    }
 }
 
 # LEGALIZE THE HAND-PLACED CELLS
@@ -291,7 +458,7 @@ if {[info exists ::env(PNR_HOOKS)]} {
 # The trees below the taps differ in depth and span, so the taps that come out
 # early get clock buffers in front of them until every tap's latest sink is
 # within a step of the latest of all, as first measured. A count is rounded
-# down from 0.7 of a step, since each buffer also slows the tap's input edge.
+# down, so that no tap ends later than the latest one.
 proc sinks_below {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -335,7 +502,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     set added 0
     foreach root $roots {
-        set delays [expr {int(($target - [dict get $latest $root]) / $DELAY_STEP + 0.3)}]
+        set delays [expr {int(($target - [dict get $latest $root]) / $DELAY_STEP)}]
         puts [format "round %d: %-45s latest %.3f ns, %d delay buffers" $round [$root getName] \
             [dict get $latest $root] $delays]
         set input [expr {[string match *sdlclkp* [[$root getMaster] getName]] ? "CLK" : "A"}]

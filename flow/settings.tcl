@@ -67,6 +67,8 @@ set PLACE_DENSITY      0.50
 set PLACE_SEED         1
 set DONT_USE           {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
 set PLACE_PADDING      {sky130_fd_sc_hd__conb_1 1}
+set PORT_BUFFER_INPUT  sky130_fd_sc_hd__buf_2
+set PORT_BUFFER_OUTPUT sky130_fd_sc_hd__buf_4
 
 # CLOCK TREE
 set CLOCK_PREFIX       clock
@@ -74,6 +76,9 @@ set CLOCK_BUFFER       sky130_fd_sc_hd__clkbuf_16
 set CLOCK_INVERTER     sky130_fd_sc_hd__clkinv_16
 set TRUNK_INVERTERS    3           ;# from the pin, each driving an equal piece of the way to the centre
 set BRANCH_INVERTERS   1           ;# after the buffer at the centre, the same count on every branch
+set WEST_BRANCH_AFTER  2           ;# trunk inverters ahead of the west lane branches
+set GATE_COPIES        5           ;# clusters of a lane's gated registers, one gate copy each
+set TAP_COPIES         3           ;# clusters of a lane tap's free sinks, one tap buffer each
 set TAP_CLEARANCE      12.0        ;# tap and branch buffers kept this far from a macro
 set CTS_MAX_SKEW       0.25        ;# below the taps, at ss
 set CTS_MAX_SLEW       0.25        ;# at register clock pins, at ss
@@ -85,6 +90,8 @@ set DELAY_STEP         0.20        ;# ns a delay buffer adds in front of a tap, 
 # TIMING REPAIR
 set HOLD_MARGIN        0.05
 set SETUP_MARGIN       0.0
+set SLEW_MARGIN        20          ;# percent of the SDC's max transition, for max RC at sign-off
+set CAP_MARGIN         20          ;# percent of each capacitance limit
 
 # GLOBAL ROUTE
 set LAYER_ADJUST       {met1 0.45 met2 0.35 met3 0.10 met4 0.10}

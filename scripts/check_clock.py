@@ -21,7 +21,7 @@ def run_session(corner, mode, args, libraries, sdc, folder):
     with open(log, "w") as output:
         status = subprocess.run([args.timer, "-exit", "-no_splash", "-threads", "2", SCRIPT],
                                 stdout=output, stderr=subprocess.STDOUT, env=environment).returncode
-    result = {"corner": corner, "mode": mode, "status": status, "log": log, "untimed": 0}
+    result = {"corner": corner, "mode": mode, "status": status, "log": log, "untimed": 0, "unloaded": 0}
     with open(log) as output:
         for line in output:
             words = line.split()
@@ -35,6 +35,8 @@ def run_session(corner, mode, args, libraries, sdc, folder):
                 result["slew_limit"] = float(words[1]) if len(words) > 1 else None
             elif words[0] == "UNTIMED":
                 result["untimed"] += 1
+            elif words[0] == "UNLOADED":
+                result["unloaded"] += 1
     return result
 
 
@@ -82,6 +84,8 @@ def main():
             limit = result.get("slew_limit")
             print(f"{result['mode']:8} {result['corner']:14} {result['sinks']:6d} {insertion:9.3f} "
                   f"{result['earliest'][0]:9.3f} {skew:6.3f} {slew:6.3f} {limit if limit is not None else '-':>6}")
+            if result["unloaded"]:
+                print(f"note {result['mode']} {result['corner']}: {result['unloaded']} clock cells drive no net")
             if result["untimed"]:
                 problems.append(f"{result['untimed']} sinks without a clock arrival")
             if insertion > args.max_insertion:

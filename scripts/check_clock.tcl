@@ -35,7 +35,9 @@ report_worst_slack -max > /dev/null
 
 # CLOCK NETWORK
 # Cells that pass the clock on are followed from the clock port. Every other
-# pin that the clock reaches is a sink, SRAM clock pins included.
+# pin that the clock reaches is a sink, SRAM clock pins included. A buffer
+# with no net on its output (a load that antenna repair hangs on a clock
+# net) ends its branch, and its input is checked for slew like any tree pin.
 set passing {__(clkbuf|clkinv|clkinvlp|clkdlybuf4s[0-9]+|buf|inv|dlygate4sd[0-9]|dlymetal6s[0-9]s|sdlclkp|dlclkp)_[0-9]+$}
 set tree_pins {}
 set sinks {}
@@ -60,7 +62,12 @@ while {[llength $nets] > 0} {
             }
             foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
                 lappend tree_pins $output
-                lappend next [get_nets -of_objects $output]
+                set net [get_nets -quiet -of_objects $output]
+                if {$net eq "" || $net eq "NULL"} {
+                    puts "UNLOADED [get_full_name $output]"
+                    continue
+                }
+                lappend next $net
             }
         }
     }
