@@ -623,17 +623,25 @@ face the centre of the cluster.
 Clock tree
 ----------
 
-``clk`` enters on the west edge at y = 1128, in the channel between L0 and L1.
-A trunk without taps runs east through that channel and the rotator channel to
-the centre of the core (x = 1775). From there the tree branches equally west
-and east to taps at matched distance from the centre, so every tap sees the
-same trunk length. Taps serve the lane strips, the two halves of the bank
-cluster and the two halves of the north band. The taps near the centre are
-reached by branches of the same delay, matched by length or by buffer delay.
-Each clock gate sits at its tap, a lane's gate at its lane's tap and the
-rotator's at a cluster tap. The trunk and branches are large
-clock buffers placed by the clock script and routed on met3 at double width and
-spacing. The tree builder works below the taps.
+``clk`` enters on the west edge at the height of the channel between L0 and
+L1. A trunk of three large clock inverters, about 600 um apart and without
+taps, runs east through that channel and the rotator channel to the centre of
+the core. The branches to the east taps leave at the centre. The branches to
+the west lanes leave after the trunk's second inverter, which is as far from
+the pin as the centre is from the east lanes, so every branch has the same
+depth and an even count of inversions. Taps serve the lanes, the two halves of
+the bank cluster and the two halves of the north band. Taps that come out
+early get delay cells until they match the latest one.
+
+A lane's gated registers are spread over about a millimetre, so one gate per
+lane would need a deep tree below it. The clock script therefore copies each
+lane's gate once for every cluster of its registers (five copies), places each
+copy at its cluster's centre and feeds it from the lane's tap. The copies share
+the gate's enable and test enable, so the function is that of one gate. The
+free sinks near a lane tap are split the same way among three tap buffers. The
+rotator has one gate at a cluster tap. The trunk and branches are routed on
+met3 and met4 at double width and spacing, and the tree builder works below
+the taps and the gate copies.
 
 A spine from west to east with taps along it does not meet the skew limit. A
 tap near the west edge would get the clock about 1.1 ns before one near the
