@@ -627,9 +627,9 @@ Clock tree
 L1. A trunk of three large clock inverters, about 600 um apart and without
 taps, runs east through that channel and the rotator channel to the centre of
 the core. The branches to the east taps leave at the centre. The branches to
-the west lanes leave after the trunk's second inverter, which is as far from
-the pin as the centre is from the east lanes, so every branch has the same
-depth and an even count of inversions. Taps serve the lanes, the two halves of
+the west lanes leave after the trunk's second inverter, so they do not run to
+the centre and back. Every branch has the same count of stages and an even
+count of inversions, and delay cells take up the rest of the difference. Taps serve the lanes, the two halves of
 the bank cluster and the two halves of the north band. Taps that come out
 early get delay cells until they match the latest one.
 
