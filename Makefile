@@ -143,7 +143,7 @@ $(BUILD)/equivalence/.stamp: $(SYNTH_DIR)/.stamp FORCE
 
 # CONTINUOUS INTEGRATION
 CI_DIR := $(BUILD)/signoff
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,mutants,coverage
 CI_STEPS := ci-signoff place-global ci-equivalence ci-early check-floorplan scan-sim reset-xcheck
 
 ci-signoff:
@@ -169,5 +169,14 @@ ci:
 # SIGN-OFF
 all: lint bench synth $(LAYOUT_FINAL) equivalence
 
+# The project's own checks run after the command, each one even when another fails.
+SIGNOFF_SCRIPTS := check-floorplan check-clock scan-sim reset-xcheck
+
 signoff: all
-	signoff run signoff/$(TOP).toml --out $(CI_DIR)/$(TOP)
+	@status=0; \
+	signoff run signoff/$(TOP).toml --out $(CI_DIR)/$(TOP) || status=1; \
+	for step in $(SIGNOFF_SCRIPTS); do \
+		echo "== $$step"; \
+		$(MAKE) --no-print-directory $$step || { status=1; echo "== $$step failed"; }; \
+	done; \
+	exit $$status
