@@ -21,6 +21,20 @@ while {[gets $report line] >= 0} {
 }
 close $report
 puts "router violations: $drc_count"
+
+# Each signal port but the clock must meet exactly one buffer.
+set unbuffered {}
+foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || ![regexp {__(clk)?buf_} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        lappend unbuffered [$bterm getName]
+    }
+}
+puts "ports without a buffer: [llength $unbuffered] [lrange $unbuffered 0 9]"
 utilization_report
 
 # FINAL FILES
@@ -35,9 +49,10 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/$::env(DESIGN_NAME).spef
 read_spef $results/$::env(DESIGN_NAME).spef
 report_corners
+report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -group_path_count 10 -format end
 report_path_groups $results/6_1_final_paths.rpt
 
-if {$antenna_count > 0 || $drc_count > 0} {
-    error "$antenna_count antenna and $drc_count routing violations"
+if {$antenna_count > 0 || $drc_count > 0 || [llength $unbuffered] > 0} {
+    error "$antenna_count antenna and $drc_count routing violations, [llength $unbuffered] ports without a buffer"
 }

@@ -1,4 +1,5 @@
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -20,7 +21,8 @@ def main():
     # ROUTED DESIGN
     # Each layer name of the LEF maps to its GDS layer, pins to datatype 16.
     config = db.LEFDEFReaderConfiguration()
-    config.lef_files = args.lef
+    # The reader takes relative LEF paths from the DEF's folder.
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
     config.produce_cell_outlines = False
     config.produce_obstructions = False
@@ -90,6 +92,46 @@ def main():
 
     layout.write(args.out)
     print(f"wrote {args.out}")
+
+    # CHECK
+    # The written file is read back and held to the DEF's components. A GDS
+    # that fails is deleted, so that no later step reads it.
+    masters = def_components(args.def_file)
+    names = set(masters.values())
+    merged = db.Layout()
+    merged.read(args.out)
+    empty = sorted(name for name in names if not merged.has_cell(name) or merged.cell(name).bbox().empty())
+    placed = sum(1 for inst in merged.cell(design).each_inst() if inst.cell.name in names)
+    if empty or placed != len(masters):
+        if empty:
+            print("no layout in the GDS for: " + " ".join(empty[:20]))
+        print(f"{placed} instances in the GDS, {len(masters)} components in the DEF")
+        os.remove(args.out)
+        sys.exit(1)
+    print(f"{len(masters)} instances of {len(names)} cells, each with a layout")
+
+
+def def_components(path):
+    components = {}
+    inside = False
+    text = ""
+    with open(path) as def_file:
+        for line in def_file:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "COMPONENTS":
+                inside = True
+                continue
+            if words[:2] == ["END", "COMPONENTS"]:
+                break
+            if inside:
+                text += " " + line.strip()
+    for entry in text.split(";"):
+        words = entry.split()
+        if len(words) >= 3 and words[0] == "-":
+            components[words[1]] = words[2]
+    return components
 
 
 if __name__ == "__main__":

@@ -51,7 +51,7 @@ define pnr_stage
 	fi
 endef
 
-.PHONY: floorplan place-global place cts route gds check-floorplan check-clock layout-picture routed-picture revb-trial
+.PHONY: floorplan place-global place cts route gds handoff check-floorplan check-clock layout-picture routed-picture revb-trial
 
 # FLOORPLAN
 $(PNR_DIR)/1_1_floorplan.stamp: FORCE $(SYNTH_NETLIST) $(KIT_VIEWS)
@@ -117,8 +117,10 @@ SC_GDS   ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_NAME).gds
 GDS_INPUTS = flow/gds.py $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(SC_GDS) $(SRAM_GDS)
 
+# The hash covers the final DEF itself, so that the GDS is streamed again
+# whenever the database was written again.
 $(PNR_DIR)/gds.stamp: $(PNR_DIR)/$(TOP).stamp FORCE
-	@hash=$$( { cat $(GDS_INPUTS) $<; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { cat $(GDS_INPUTS) $< $(ROUTED_DEF); } | sha256sum | cut -c1-64 ); \
 	if [ -f $(FINAL_GDS) ] && [ "$$(cat $@ 2>/dev/null)" = "$$hash" ]; then \
 	    echo "gds: up to date"; \
 	else \
@@ -131,7 +133,63 @@ $(PNR_DIR)/gds.stamp: $(PNR_DIR)/$(TOP).stamp FORCE
 
 gds: $(PNR_DIR)/gds.stamp
 
-LAYOUT_FINAL = gds
+# HAND-OFF VIEWS
+# Each corner's timing view and parasitics come from a session of its own.
+# The model's SDC is a copy of the constraints without set_driving_cell.
+HANDOFF_DIR     ?= $(BUILD)/handoff
+HANDOFF_MODE    := func
+HANDOFF_SDC_DIR  = $(HANDOFF_DIR)/model_constraints
+RC_RULES_DIR    ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_LIBS_ss_100C_1v60 = $(SC_LIB_SLOW) $(SRAM_LIB)
+HANDOFF_LIBS_tt_025C_1v80 = $(SC_LIB_TYP) $(SRAM_LIB)
+HANDOFF_LIBS_ff_n40C_1v95 = $(SC_LIB_FAST) $(SRAM_LIB)
+HANDOFF_RC_ss_100C_1v60  = $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+HANDOFF_RC_tt_025C_1v80  = $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+HANDOFF_RC_ff_n40C_1v95  = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+HANDOFF_INPUTS = flow/handoff.tcl $(FLOW_COMMON) $(PNR_DIR)/gds.stamp $(wildcard constraints/*) pins/*.txt \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(corner)) $(HANDOFF_RC_$(corner)))
+
+# $(call handoff_session,CORNER,ABSTRACT)
+define handoff_session
+	echo "handoff: $(1)"; \
+	if ! RESULTS_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$(1))" \
+	    HANDOFF_RC_RULES=$(HANDOFF_RC_$(1)) HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$(HANDOFF_MODE).sdc HANDOFF_ABSTRACT=$(2) \
+	    $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$(1).log 2>&1; then \
+	    tail -n 30 $(HANDOFF_DIR)/$(1).log; echo "handoff: $(1) failed"; exit 1; \
+	fi; \
+	if grep -E '$(UNMATCHED)' $(HANDOFF_DIR)/$(1).log; then echo "handoff: a constraint matches nothing"; exit 1; fi;
+endef
+
+HANDOFF_FILES = $(TOP).gds $(TOP).lef $(TOP).v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
+    $(foreach mode,func shift capture,constraints/$(mode).sdc) $(addprefix pins/,$(notdir $(wildcard pins/*.txt)))
+
+$(HANDOFF_DIR)/.stamp: $(PNR_DIR)/gds.stamp FORCE
+	@hash=$$( { cat $(HANDOFF_INPUTS); echo $(PNR_DIR); } | sha256sum | cut -c1-64 ); \
+	if [ "$$(cat $@ 2>/dev/null)" = "$$hash" ]; then \
+	    echo "handoff: up to date"; exit 0; \
+	fi; \
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_SDC_DIR) $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/pins && \
+	for file in constraints/*; do \
+	    grep -v '^[[:space:]]*set_driving_cell' $$file > $(HANDOFF_SDC_DIR)/$$(basename $$file); \
+	done; \
+	if grep -rq set_driving_cell $(HANDOFF_SDC_DIR); then echo "handoff: set_driving_cell left in the model's SDC"; exit 1; fi; \
+	$(call handoff_session,ss_100C_1v60,0) \
+	$(call handoff_session,tt_025C_1v80,1) \
+	$(call handoff_session,ff_n40C_1v95,0) \
+	cp $(FINAL_GDS) $(FINAL_NETLIST) $(HANDOFF_DIR)/ && \
+	cp constraints/* $(HANDOFF_DIR)/constraints/ && \
+	cp pins/*.txt $(HANDOFF_DIR)/pins/ && \
+	for file in $(HANDOFF_FILES); do \
+	    [ -s $(HANDOFF_DIR)/$$file ] || { echo "handoff: $$file is missing or empty"; exit 1; }; \
+	done; \
+	echo $$hash > $@; \
+	echo "handoff: $(HANDOFF_DIR)"
+
+handoff: $(HANDOFF_DIR)/.stamp
+
+LAYOUT_FINAL = handoff
 
 # CHECKS AND PICTURE
 # The specification's clock limits, in ns, over every sink at every corner and mode

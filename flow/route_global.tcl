@@ -12,10 +12,15 @@ puts "BEFORE REPAIR"
 report_corners
 
 # REPAIR ON GLOBAL ROUTES
+# Hold repair puts small buffers on long nets into the SRAMs' data pins, which
+# broke the slew limit at sign-off, so slew is repaired again after each pass.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/5_1_congestion_repair.rpt
 
@@ -43,6 +48,7 @@ check_supplies
 estimate_parasitics -global_routing
 puts "AFTER REPAIR"
 report_corners
+report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -group_path_count 10 -format end
 report_path_groups $results/5_1_global_route_paths.rpt
 utilization_report
