@@ -38,7 +38,9 @@ SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 SC_MODELS := $(SC_DIR)/verilog/primitives.v $(SC_DIR)/verilog/sky130_fd_sc_hd.v
 SRAM_NAME := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-DONT_USE_CELLS := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__*edf* sky130_fd_sc_hd__sdf*
+# and2_0 keeps its NPC shape 0.08 um from the cell edge, so any neighbour with NPC near its own edge
+# breaks npc.2 (67 markers on the first routed layout, every one beside an and2_0).
+DONT_USE_CELLS := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__*edf* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__and2_0
 
 # CONSTRAINTS
 SDC_COMMON := constraints/clock.tcl constraints/ports.tcl constraints/sram.tcl

@@ -65,7 +65,7 @@ set SIGNAL_LAYERS      met1-met4
 set CLOCK_LAYERS       met3-met4
 set PLACE_DENSITY      0.50
 set PLACE_SEED         1
-set DONT_USE           {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
+set DONT_USE           {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}   ;# and2_0 breaks npc.2 beside its neighbours
 set PLACE_PADDING      {sky130_fd_sc_hd__conb_1 1}
 set PORT_BUFFER_INPUT  sky130_fd_sc_hd__buf_2
 set PORT_BUFFER_OUTPUT sky130_fd_sc_hd__buf_4
