@@ -14,6 +14,7 @@ SC_LEF        ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 PLACED_DEF     := $(PNR_DIR)/2_2_scan_stitch.def
 PLACED_NETLIST := $(PNR_DIR)/2_2_scan_stitch.v
 DETAILED_DEF   := $(PNR_DIR)/3_1_place_detail.def
+ROUTED_NETLIST := $(PNR_DIR)/$(TOP).v
 LAYOUT_PICTURE := doc/layout_placed.png
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
