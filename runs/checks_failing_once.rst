@@ -1,0 +1,25 @@
+Project checks seen failing on bad inputs
+=========================================
+
+Each of the project's own checks was run once on a bad input, made from the
+final layout of commit 5e7ca68, to show that it fails. The bad inputs lie
+under ``build/checks/bad`` and are not committed.
+
+==========================  =================================================  ==================================================
+Check                       Bad input                                          Result
+==========================  =================================================  ==================================================
+Floorplan, pin order        rev A order file with in_data[2] and in_data[3]    ``FAIL north order, middle: 159 pins west to east
+                            swapped                                            as north_swapped.txt``
+Floorplan, utilization      settings asking for 40% utilization                ``FAIL utilization: 45.8 % ... target 40.0 %``
+Floorplan, pin sides        DEF whose die is twice as tall, so the north pins  ``FAIL pin sides: 159 north on met2 ...``
+                            no longer sit on the north edge
+Floorplan, orientation      DEF with bank B1 turned to MX                      ``FAIL B1 orientation`` (runs/layout_first_place.rst)
+Clock                       an SDC with a clock-path slew limit of 0.10 ns     ``FAIL func ss_100C_1v60: clock slew 0.588 ns over
+                                                                               0.1`` (runs/layout_route.rst)
+Scan shift                  netlist copies with chain 3 cut, bypassed,         every fault caught, on every run of the check
+                            lengthened, or crossed with chain 4
+Four-state reset            RTL copy with the reset of flag_error removed      caught, on every run of the check
+==========================  =================================================  ==================================================
+
+Each run exits with status 1 (2 for the scan check's fault copies), and the
+clean inputs pass.
