@@ -22,9 +22,10 @@ BENCH_FILES := $(call design_field,d["bench"]["files"])
 BENCH_PERIOD_NS := $(call design_field,[d["clocks"][0]["period_ns"]])
 UNITS := ingress_parser decoder_lane tile_writer tile_buffer rotator band_placer
 SCAN_OUTPUTS := scan_out
-# Only scan_en is held for equivalence. test_mode is an RTL port in both designs, and holding it leaves
-# the reset synchronizer's bypass multiplexer as logic that cancels on the asynchronous clears.
-SCAN_HELD := scan_en
+# Scan and the reset bypass are held off for equivalence, as in functional mode. With test_mode free the
+# bypass multiplexer in front of the asynchronous clears may pulse in the netlist where the RTL's cannot,
+# which the checker leaves undecided; shift and capture are covered by the scan and reset checks.
+SCAN_HELD := scan_en test_mode
 
 # KIT
 SC_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
