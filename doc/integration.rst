@@ -56,18 +56,23 @@ the north edge in the same order and leaves every other pin in place.
 Hand-off views
 --------------
 
-``make`` builds every view from a clean checkout (the README lists the tools).
+``make`` builds every view from a clean checkout into ``build/handoff`` (the
+README lists the tools).
 
-==================  ==========================================
+==================  ====================================================
 View                File
-==================  ==========================================
-GDS                 build/pnr/tile_engine.gds
-Routed database     build/pnr/tile_engine.odb, .def
-Netlist             build/pnr/tile_engine.v
-Parasitics          build/pnr/tile_engine.spef
+==================  ====================================================
+GDS                 tile_engine.gds
+LEF abstract        tile_engine.lef
+Liberty             tile_engine_ss_100C_1v60.lib, _tt_025C_1v80.lib,
+                    _ff_n40C_1v95.lib (func mode, one session per corner)
+Netlist             tile_engine.v
+Parasitics          one SPEF per corner
 Constraints         constraints/func.sdc, capture.sdc, shift.sdc
-Pin order           pins/north_rev_a.txt, pins/north_rev_b.txt
-==================  ==========================================
+Pin order           north_rev_a.txt, north_rev_b.txt
+==================  ====================================================
 
-The LEF abstract and the Liberty timing views (one session for each corner)
-are not written yet. The README lists what is closed and what is open.
+The timing views are written from a copy of the func constraints without the
+``set_driving_cell`` lines, so that the clock port's driver is not counted
+into every arc. They rest on the SRAM's typical-only view, so their SRAM paths
+are estimates.
