@@ -560,7 +560,10 @@ Core at 45%                             6.19 mm2
 
 At 2:1 that is 3519 x 1760 um. The macro rows and channels below need
 3550 x 1775 um (6.30 mm2, 44% utilization), and we use that, with the long side
-north. The outline is fixed at RTL freeze from the measured area. Coordinates
+north. The outline is fixed at RTL freeze from the measured area: cells with
+scan 0.587 mm2, taps 0.070 mm2 and macros 2.276 mm2 give a core of
+3610.08 x 1806.08 um at 45%, in a die of 3650.56 x 1844.16 um. The
+macro positions below scale with it. Coordinates
 are in um from the core's south-west corner.
 
 The sketch is not to scale. The figures on the right give the lower edge of
