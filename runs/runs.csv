@@ -14,3 +14,4 @@ layout_clock_balanced,2026-12-25,b15e185 with uncommitted RTL and layout files,G
 layout_clock_gate_copies,2026-12-25,b15e185 with uncommitted RTL and layout files,routed design,0.50,0.0,0.08,0,0,658483,57872,lane gates copied per cluster of their sinks and west lanes branched after the second trunk inverter; clock check passes with 3.287 ns and 0.345 ns skew at ss; final stage on the committed finish script; runs/layout_clock3.rst
 layout_finish,2026-12-25,eece251 with uncommitted layout files,GDS and hand-off views,0.633,0.0,0.076,0,67,683318,59927,port buffers on every data port; slew repaired with 20% margin after legalization and each hold pass (worst 0.680 ns at ss); GDS checked against the DEF; lvs passes; KLayout drc 67 npc.2 markers; runs/layout_finish.rst
 signoff_final,2026-12-25,5e7ca68,sign-off,0.783,0.0,0.072,0,0,672284,59007,whole sign-off: every check passed; verdict FAIL only on two pending rows with nothing to cover; runs/signoff_final.rst
+signoff_final3,2026-12-25,d55e10f (layout of 5e7ca68),sign-off,0.783,0.0,0.072,0,0,672284,59007,SIGNOFF PASS 30 passed; runs/signoff_final.rst
