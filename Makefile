@@ -88,6 +88,7 @@ $(LINT_DIR)/.stamp: FORCE
 	mkdir -p $(LINT_DIR) && \
 	python3 scripts/design_check.py design.json tb/runs.txt && \
 	printf '`verilator_config\nlint_off -file "$(SC_DIR)/*"\nlint_off -file "tb/*"\n' > $(LINT_DIR)/models.vlt && \
+	printf '// rst_async_n clears the flops asynchronously and is also the D input of the flop that\n// gives the synchronous reset (reset_sync): intended, so the warning is waived for that net only\nlint_off -rule SYNCASYNCNET -file "rtl/tile_engine.sv" -match "*rst_async_n*"\n' >> $(LINT_DIR)/models.vlt && \
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module $(TOP) \
 		-DFUNCTIONAL -DUNIT_DELAY= $(LINT_DIR)/models.vlt $(SC_MODELS) tb/$(SRAM_NAME).v $(RTL_FILES) \
 		> $(LINT_DIR)/verilator.log 2>&1 && \
