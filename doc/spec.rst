@@ -546,25 +546,27 @@ Floorplan
 ---------
 
 The core is sized from the cells, the tap cells and the macros at 45%
-utilization. The cell figures are estimates until synthesis measures them.
+utilization. The plan before synthesis estimated about 36,000 cells with scan
+(0.45 mm2). The first synthesis at LANES = 4 measured 47,286 cells, and the
+table below uses that netlist, frozen at RTL freeze.
 
-======================================  ============
-Item                                    Area
-======================================  ============
-Standard cells, about 36,000 with scan  0.45 mm2
-Tap cells                               0.06 mm2
-SRAMs, 8 x 683.1 x 416.54 um            2.28 mm2
-Sum                                     2.79 mm2
-Core at 45%                             6.19 mm2
-======================================  ============
+=========================================  ============
+Item                                       Area
+=========================================  ============
+Standard cells, 47,286 with scan           0.587 mm2
+Tap cells                                  0.070 mm2
+SRAMs, 8 x 683.1 x 416.54 um               2.276 mm2
+Sum                                        2.933 mm2
+Core at 45%                                6.518 mm2
+=========================================  ============
 
-At 2:1 that is 3519 x 1760 um. The macro rows and channels below need
-3550 x 1775 um (6.30 mm2, 44% utilization), and we use that, with the long side
-north. The outline is fixed at RTL freeze from the measured area: cells with
-scan 0.587 mm2, taps 0.070 mm2 and macros 2.276 mm2 give a core of
-3610.08 x 1806.08 um at 45%, in a die of 3650.56 x 1844.16 um. The
-macro positions below scale with it. Coordinates
-are in um from the core's south-west corner.
+At 2:1 the core is 3610.08 x 1806.08 um (6.520 mm2 on the site and row grid),
+in a die of 3650.56 x 1844.16 um (6.732 mm2) with the long side north. The
+macro rows and channels below need 3550 x 1775 um, so they fit with 60 um to
+spare in x and 31 um in y. The outline is fixed at RTL freeze, and the
+specification's die area bar of 6,740,000 um2 holds it. Coordinates are in um
+from the core's south-west corner, and the macro positions below scale with
+the outline.
 
 The sketch is not to scale. The figures on the right give the lower edge of
 each row in um.

@@ -58,3 +58,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_mpixels_per_s"
 min = 300.0
+
+# Outline at 45% utilization of the netlist frozen at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 6740000.0
