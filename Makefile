@@ -55,6 +55,9 @@ MODE_SDC_shift := constraints/shift.sdc
 KIT_DIR := $(BUILD)/kit
 SRAM_LEF := $(KIT_DIR)/$(SRAM_NAME).lef
 SRAM_LIB := $(KIT_DIR)/$(SRAM_NAME)_TT_1p8V_25C.lib
+# The layout repairs every SRAM data input to this slew at ss, where the view's own tables end at 0.04 ns.
+SRAM_INPUT_SLEW := 0.20
+SRAM_LIB_LAYOUT := $(KIT_DIR)/$(SRAM_NAME)_TT_1p8V_25C_layout.lib
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
@@ -72,11 +75,12 @@ LAYOUT_FINAL ?= place
 KIT_INPUTS := scripts/macro_views.py $(SRAM_KIT)/lef/$(SRAM_NAME).lef $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 
 kit: $(KIT_DIR)/.stamp
-$(SRAM_LEF) $(SRAM_LIB): $(KIT_DIR)/.stamp
+$(SRAM_LEF) $(SRAM_LIB) $(SRAM_LIB_LAYOUT): $(KIT_DIR)/.stamp
 $(KIT_DIR)/.stamp: FORCE
-	@$(call stale,$@ $(KIT_INPUTS) --out $(SRAM_LEF) --out $(SRAM_LIB)); \
-	python3 scripts/macro_views.py --macro $(SRAM_NAME) --inputs 59 --out $(KIT_DIR) && \
-	$(STAMP) write $@ $(KIT_INPUTS)
+	@$(call stale,$@ $(KIT_INPUTS) --key slew=$(SRAM_INPUT_SLEW) --out $(SRAM_LEF) --out $(SRAM_LIB) --out $(SRAM_LIB_LAYOUT)); \
+	python3 scripts/macro_views.py --macro $(SRAM_NAME) --inputs 59 --out $(KIT_DIR) \
+	    --layout-limit $(SRAM_INPUT_SLEW) --layout-out $(SRAM_LIB_LAYOUT) && \
+	$(STAMP) write $@ $(KIT_INPUTS) --key slew=$(SRAM_INPUT_SLEW)
 
 # LINT
 LINT_DIR := $(BUILD)/lint

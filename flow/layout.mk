@@ -79,18 +79,21 @@ $(PNR_DIR)/2_2_scan_stitch.stamp: $(PNR_DIR)/2_1_place_global.stamp FORCE
 place-global: $(PNR_DIR)/2_2_scan_stitch.stamp
 
 # DETAILED PLACEMENT
+# From the first repair on, the stages read the SRAM view that limits its data inputs' slew.
+REPAIR_LIBS = LIB_FILES="$(SC_LIB_SLOW) $(SRAM_LIB_LAYOUT)" FAST_LIB_FILES="$(SC_LIB_FAST) $(SRAM_LIB_LAYOUT)"
+
 $(PNR_DIR)/3_1_place_detail.stamp: $(PNR_DIR)/2_2_scan_stitch.stamp FORCE
-	$(call pnr_stage,3_1_place_detail,flow/place_detail.tcl,,$(PNR_DIR),$<)
+	$(call pnr_stage,3_1_place_detail,flow/place_detail.tcl,$(SRAM_LIB_LAYOUT),$(PNR_DIR),$<,$(REPAIR_LIBS))
 
 place: $(PNR_DIR)/3_1_place_detail.stamp
 
 # CLOCK TREE AND TIMING REPAIR
 # From here on the stages time the slow and the fast corner together.
 export FAST_LIB_FILES = $(SC_LIB_FAST) $(SRAM_LIB)
-CORNER_INPUTS := $(SC_LIB_FAST) $(PNR_HOOK_FILES)
+CORNER_INPUTS := $(SC_LIB_FAST) $(SRAM_LIB_LAYOUT) $(PNR_HOOK_FILES)
 
 $(PNR_DIR)/4_1_cts.stamp: $(PNR_DIR)/3_1_place_detail.stamp FORCE
-	$(call pnr_stage,4_1_cts,flow/cts.tcl,$(CORNER_INPUTS),$(PNR_DIR),$<)
+	$(call pnr_stage,4_1_cts,flow/cts.tcl,$(CORNER_INPUTS),$(PNR_DIR),$<,$(REPAIR_LIBS))
 
 cts: $(PNR_DIR)/4_1_cts.stamp
 
@@ -102,14 +105,14 @@ FINAL_SPEF  := $(PNR_DIR)/$(TOP).spef
 FINAL_GDS   := $(PNR_DIR)/$(TOP).gds
 
 $(PNR_DIR)/5_1_global_route.stamp: $(PNR_DIR)/4_1_cts.stamp FORCE
-	$(call pnr_stage,5_1_global_route,flow/route_global.tcl,$(CORNER_INPUTS),$(PNR_DIR),$<)
+	$(call pnr_stage,5_1_global_route,flow/route_global.tcl,$(CORNER_INPUTS),$(PNR_DIR),$<,$(REPAIR_LIBS))
 
 $(PNR_DIR)/5_2_route.stamp: $(PNR_DIR)/5_1_global_route.stamp FORCE
-	$(call pnr_stage,5_2_route,flow/route_detail.tcl,$(CORNER_INPUTS),$(PNR_DIR),$<)
+	$(call pnr_stage,5_2_route,flow/route_detail.tcl,$(CORNER_INPUTS),$(PNR_DIR),$<,$(REPAIR_LIBS))
 
 # The last stage takes the design's name, so that its database is the final one.
 $(PNR_DIR)/$(TOP).stamp: $(PNR_DIR)/5_2_route.stamp FORCE
-	$(call pnr_stage,$(TOP),flow/finish.tcl,$(CORNER_INPUTS),$(PNR_DIR),$<)
+	$(call pnr_stage,$(TOP),flow/finish.tcl,$(CORNER_INPUTS),$(PNR_DIR),$<,$(REPAIR_LIBS))
 
 route: $(PNR_DIR)/$(TOP).stamp
 

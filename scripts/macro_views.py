@@ -46,6 +46,35 @@ def liberty_without_slew_limit(text, limit):
     return pattern.sub(drop, text), removed
 
 
+def liberty_with_input_slew_limit(text, limit):
+    """Give every data input pin or bus of the cell the given slew limit, clock pins aside."""
+    lines = text.splitlines(keepends=True)
+    result = []
+    limited = []
+    depth = 0
+    group = None
+    for line in lines:
+        stripped = line.strip()
+        match = re.match(r"(bus|pin)\s*\(\s*([^)]+?)\s*\)\s*\{", stripped)
+        if match and depth == 2:
+            group = {"name": match.group(2), "start": len(result), "input": False, "clock": False}
+        if group is not None and re.match(r"direction\s*:\s*input\s*;", stripped):
+            group["input"] = True
+        if group is not None and re.match(r"clock\s*:\s*true\s*;", stripped):
+            group["clock"] = True
+        if group is not None and re.match(r"max_transition\s*:", stripped):
+            continue
+        result.append(line)
+        depth += line.count("{") - line.count("}")
+        if group is not None and depth == 2:
+            if group["input"] and not group["clock"]:
+                indent = re.match(r"\s*", result[group["start"]]).group(0) + "    "
+                result.insert(group["start"] + 1, f"{indent}max_transition : {limit} ;\n")
+                limited.append(group["name"])
+            group = None
+    return "".join(result), limited
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--macro", default="sky130_sram_2kbyte_1rw1r_32x512_8")
@@ -53,6 +82,8 @@ def main():
     parser.add_argument("--limit", type=float, default=0.04, help="pin slew limit to drop, ns")
     parser.add_argument("--inputs", type=int, default=0, help="input pins expected in the LEF (0: any)")
     parser.add_argument("--out", default="build/kit")
+    parser.add_argument("--layout-limit", type=float, help="slew limit on every data input, ns, for the layout's copy")
+    parser.add_argument("--layout-out", help="the layout's copy of the Liberty view")
     args = parser.parse_args()
 
     root = os.environ.get("PDK_ROOT")
@@ -77,6 +108,15 @@ def main():
     (out / lib_in.name).write_text(lib_text)
     print(f"{out / lef_in.name}: antenna gate area on {added} input pins")
     print(f"{out / lib_in.name}: {removed} pin slew limits of {args.limit} ns removed")
+
+    if args.layout_out:
+        layout_text, limited = liberty_with_input_slew_limit(lib_text, args.layout_limit)
+        expected = {"din0", "addr0", "wmask0", "csb0", "web0", "addr1", "csb1"}
+        names = {re.sub(r"\[.*", "", name) for name in limited}
+        if names != expected:
+            sys.exit(f"{lib_in}: limited {sorted(names)}, expected {sorted(expected)}")
+        Path(args.layout_out).write_text(layout_text)
+        print(f"{args.layout_out}: slew limit {args.layout_limit} ns on {', '.join(limited)}")
 
 
 if __name__ == "__main__":

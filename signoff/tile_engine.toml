@@ -52,4 +52,4 @@ workload = "test=workload,case=workload"
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "the SRAM view limits these pins to 0.04 ns, the end of its own tables, which no driver over a placed wire meets; they are held to the SDC's 0.2 ns"
+reason = "the SRAM view limits address and mask pins to 0.04 ns, the end of its own tables, which no driver over a placed wire meets; sign-off holds them to the SDC's 0.75 ns design limit, the layout repairs every SRAM data input to 0.20 ns at ss from a copy of the view that sets that limit, and the project's SRAM slew check (make check-sram-slew) fails any pin over 0.20 ns at ss in any mode"
