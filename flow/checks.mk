@@ -30,3 +30,21 @@ reset-xcheck:
 	@python3 scripts/reset_xcheck.py --design design.json $(CHECK_MODELS) --simulator "$(CHECK_SIM_RUN)" \
 		--reset-edges $(RESET_EDGES) --ready-edges $(READY_EDGES) --after 50 --out $(CHECKS_DIR)/reset-xcheck \
 		$(if $(XCHECK_FAULT),--fault $(XCHECK_FAULT),--netlist "$(XCHECK_NETLIST)" --self-test $(XCHECK_SELF_TEST))
+
+# SRAM INPUT SLEW
+# The specification's limit, in ns, on every SRAM input but the clocks, held at the slow corner
+SRAM_SLEW_LIMIT   := 0.20
+SRAM_SLEW_CORNER  := ss_100C_1v60
+SRAM_INSTANCES    := 8
+SRAM_SLEW_OPTIONS ?=
+
+.PHONY: check-sram-slew
+
+check-sram-slew: $(HANDOFF_DIR)/.stamp
+	$(PYTHON) scripts/check_sram_slew.py --def $(ROUTED_DEF) --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) --sram $(SRAM_NAME) \
+	    --corner ss_100C_1v60 "$(SC_LIB_SLOW) $(SRAM_LIB)" $(HANDOFF_DIR)/$(TOP)_ss_100C_1v60.spef \
+	    --corner tt_025C_1v80 "$(SC_LIB_TYP) $(SRAM_LIB)" $(HANDOFF_DIR)/$(TOP)_tt_025C_1v80.spef \
+	    --corner ff_n40C_1v95 "$(SC_LIB_FAST) $(SRAM_LIB)" $(HANDOFF_DIR)/$(TOP)_ff_n40C_1v95.spef \
+	    --mode func $(MODE_SDC_func) --mode shift $(MODE_SDC_shift) --mode capture $(MODE_SDC_capture) \
+	    --limit $(SRAM_SLEW_LIMIT) --limit-corner $(SRAM_SLEW_CORNER) --instances $(SRAM_INSTANCES) \
+	    --out $(CHECKS_DIR)/sram-slew $(SRAM_SLEW_OPTIONS)
