@@ -69,6 +69,7 @@ include tools/tools.mk
 ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
 include flow/checks.mk
+include flow/eco.mk
 endif
 LAYOUT_FINAL ?= place
 
@@ -141,8 +142,10 @@ EQUIV_NETLIST ?= $(if $(PLACED_NETLIST),$(PLACED_NETLIST),$(SYNTH_NETLIST))
 EQUIV_BUDGET_S ?= 1800
 EQUIV_INPUTS = $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(SRAM_LIB) $(EQUIV_SCRIPTS) tools/tools.mk
 
-equivalence: $(BUILD)/equivalence/.stamp
-$(BUILD)/equivalence/.stamp: $(SYNTH_DIR)/.stamp FORCE
+EQUIV_STAMP ?= $(BUILD)/equivalence/.stamp
+
+equivalence: $(EQUIV_STAMP)
+$(EQUIV_STAMP): $(SYNTH_DIR)/.stamp FORCE
 	@$(call stale,$@ --key LANES=$(LANES) $(EQUIV_INPUTS)); \
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
 	$(EQUIV_REF_COMMAND) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -n 30 $(EQUIV_DIR)/reference.log; exit 1; }; \
@@ -175,16 +178,20 @@ ci:
 	[ $$failed -eq 0 ]
 
 # SIGN-OFF
-all: lint bench synth $(LAYOUT_FINAL) equivalence
+all: lint bench synth $(LAYOUT_FINAL) equivalence revb revb-equivalence
 
-# The project's own checks run after the command, each one even when another fails.
-SIGNOFF_SCRIPTS := check-floorplan check-clock scan-sim reset-xcheck
+# Both revisions are signed off, each followed by the project's own checks,
+# and every step runs even when another fails.
+SIGNOFF_SCRIPTS := check-floorplan check-clock check-sram-slew scan-sim reset-xcheck
+SIGNOFF_OPTIONS ?=
 
 signoff: all
 	@status=0; \
-	signoff run signoff/$(TOP).toml --out $(CI_DIR)/$(TOP) || status=1; \
+	signoff run signoff/$(TOP).toml --out $(CI_DIR)/$(TOP) $(SIGNOFF_OPTIONS) || status=1; \
 	for step in $(SIGNOFF_SCRIPTS); do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step || { status=1; echo "== $$step failed"; }; \
 	done; \
+	signoff run signoff/$(TOP)_revb.toml --out $(CI_DIR)/$(TOP)_revb $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) --no-print-directory revb-checks || status=1; \
 	exit $$status

@@ -1,6 +1,8 @@
 source [file dirname [info script]]/common.tcl
 
-load_stage 5_2_route corners
+# The ECO finishes its own routed stage the same way.
+set routed_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "5_2_route"}]
+load_stage $routed_stage corners
 
 # CHECKS
 connect_supplies

@@ -151,14 +151,19 @@ HANDOFF_LIBS_ff_n40C_1v95 = $(SC_LIB_FAST) $(SRAM_LIB)
 HANDOFF_RC_ss_100C_1v60  = $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 HANDOFF_RC_tt_025C_1v80  = $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
 HANDOFF_RC_ff_n40C_1v95  = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
-HANDOFF_INPUTS = flow/handoff.tcl $(FLOW_COMMON) $(PNR_DIR)/gds.stamp $(wildcard constraints/*) pins/*.txt \
+# The constraints of the revision, by mode, and the mode whose SDC the timing views take
+HANDOFF_CONSTRAINTS ?= $(wildcard constraints/*.sdc constraints/*.tcl)
+HANDOFF_MODE_SDC    ?= $(foreach mode,func shift capture,constraints/$(mode).sdc)
+HANDOFF_MODEL_SDC   ?= constraints/$(HANDOFF_MODE).sdc
+HANDOFF_EXTRA       ?=
+HANDOFF_INPUTS = flow/handoff.tcl $(FLOW_COMMON) $(PNR_DIR)/gds.stamp $(HANDOFF_CONSTRAINTS) pins/*.txt $(HANDOFF_EXTRA) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(corner)) $(HANDOFF_RC_$(corner)))
 
 # $(call handoff_session,CORNER,ABSTRACT)
 define handoff_session
 	echo "handoff: $(1)"; \
 	if ! RESULTS_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$(1))" \
-	    HANDOFF_RC_RULES=$(HANDOFF_RC_$(1)) HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$(HANDOFF_MODE).sdc HANDOFF_ABSTRACT=$(2) \
+	    HANDOFF_RC_RULES=$(HANDOFF_RC_$(1)) HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$(HANDOFF_MODEL_SDC) HANDOFF_ABSTRACT=$(2) \
 	    $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$(1).log 2>&1; then \
 	    tail -n 30 $(HANDOFF_DIR)/$(1).log; echo "handoff: $(1) failed"; exit 1; \
 	fi; \
@@ -167,24 +172,26 @@ endef
 
 HANDOFF_FILES = $(TOP).gds $(TOP).lef $(TOP).v \
     $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
-    $(foreach mode,func shift capture,constraints/$(mode).sdc) $(addprefix pins/,$(notdir $(wildcard pins/*.txt)))
+    $(HANDOFF_MODE_SDC) $(addprefix pins/,$(notdir $(wildcard pins/*.txt))) $(HANDOFF_EXTRA)
 
 $(HANDOFF_DIR)/.stamp: $(PNR_DIR)/gds.stamp FORCE
 	@hash=$$( { cat $(HANDOFF_INPUTS); echo $(PNR_DIR); } | sha256sum | cut -c1-64 ); \
 	if [ "$$(cat $@ 2>/dev/null)" = "$$hash" ]; then \
 	    echo "handoff: up to date"; exit 0; \
 	fi; \
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_SDC_DIR) $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/pins && \
-	for file in constraints/*; do \
-	    grep -v '^[[:space:]]*set_driving_cell' $$file > $(HANDOFF_SDC_DIR)/$$(basename $$file); \
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_SDC_DIR) $(HANDOFF_DIR)/pins && \
+	for file in $(HANDOFF_CONSTRAINTS); do \
+	    mkdir -p $(HANDOFF_SDC_DIR)/$$(dirname $$file) $(HANDOFF_DIR)/$$(dirname $$file) && \
+	    grep -v '^[[:space:]]*set_driving_cell' $$file > $(HANDOFF_SDC_DIR)/$$file && \
+	    cp $$file $(HANDOFF_DIR)/$$file || exit 1; \
 	done; \
 	if grep -rq set_driving_cell $(HANDOFF_SDC_DIR); then echo "handoff: set_driving_cell left in the model's SDC"; exit 1; fi; \
 	$(call handoff_session,ss_100C_1v60,0) \
 	$(call handoff_session,tt_025C_1v80,1) \
 	$(call handoff_session,ff_n40C_1v95,0) \
 	cp $(FINAL_GDS) $(FINAL_NETLIST) $(HANDOFF_DIR)/ && \
-	cp constraints/* $(HANDOFF_DIR)/constraints/ && \
 	cp pins/*.txt $(HANDOFF_DIR)/pins/ && \
+	$(if $(HANDOFF_EXTRA),cp --parents $(HANDOFF_EXTRA) $(HANDOFF_DIR)/ &&) \
 	for file in $(HANDOFF_FILES); do \
 	    [ -s $(HANDOFF_DIR)/$$file ] || { echo "handoff: $$file is missing or empty"; exit 1; }; \
 	done; \
