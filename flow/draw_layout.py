@@ -21,8 +21,12 @@ GROUPS = [
     (r"u_rotator", "rotator", 0xd62728),
     (r"u_band_placer", "band placer", 0xe377c2),
     (r"scan_", "scan", 0xbcbd22),
+    (r"^eco_|^output\d|^input\d", "ports and ECO", 0x000000),
     (r"", "top level", 0x7f7f7f),
 ]
+TEXT_SIZE = 32              # um
+TEXT_WIDTH = 26000          # dbu a character takes at that size
+LEGEND_DROP = 110000        # dbu from the die's south edge to the legend row
 ORIENTS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 
 
@@ -92,12 +96,15 @@ def main():
             if match:
                 x0, y0, x1, y1 = (round(float(v) * 1000) for v in match.groups())
                 top.shapes(congestion_layer).insert(kdb.Box(x0, y0, x1, y1))
-    # Legend along the south edge
-    x, y = die[0] + 60000, die[1] + 50000
+    # LEGEND
+    # One row under the die, each entry as wide as its label at the picture's text size
+    x, y = die[0], die[1] - LEGEND_DROP
     for _, group, _ in GROUPS:
+        if top.shapes(layers[group]).is_empty():
+            continue
         top.shapes(layers[group]).insert(kdb.Box(x, y, x + 40000, y + 40000))
         top.shapes(label_layer).insert(kdb.Text(group, kdb.Trans(x + 60000, y)))
-        x += 355000
+        x += 60000 + len(group) * TEXT_WIDTH + 60000
     for x, y in pins:
         top.shapes(pin_layer).insert(kdb.Box(x - 6000, y - 6000, x + 6000, y + 6000))
 
@@ -105,7 +112,7 @@ def main():
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-font", "3")
-    view.set_config("default-text-size", "45")
+    view.set_config("default-text-size", str(TEXT_SIZE))
     index = view.show_layout(layout, False)
     view.max_hier()
     colours = {name: colour for _, name, colour in GROUPS}
@@ -122,8 +129,9 @@ def main():
         props.dither_pattern = {"outline": 1, "soft blockage": 5, "macro": 0}.get(info.name, 0)
         props.width = 2 if info.name in ("outline", "macro") else 0
         view.insert_layer(view.end_layers(), props)
-    view.zoom_box(kdb.DBox(die[0] / 1000 - 40, die[1] / 1000 - 40, die[2] / 1000 + 40, die[3] / 1000 + 40))
-    height = int(args.width * (die[3] - die[1] + 80000) / (die[2] - die[0] + 80000))
+    bottom = die[1] - LEGEND_DROP - 40000
+    view.zoom_box(kdb.DBox(die[0] / 1000 - 40, bottom / 1000, die[2] / 1000 + 40, die[3] / 1000 + 40))
+    height = int(args.width * (die[3] - bottom + 40000) / (die[2] - die[0] + 80000))
     view.save_image(args.out, args.width, height)
 
 

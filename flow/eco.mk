@@ -47,7 +47,7 @@ REVB_MAKE = $(MAKE) --no-print-directory -o $(ECO_DIR)/$(TOP).stamp PNR_DIR=$(EC
     CHECKS_DIR=$(BUILD)/checks_revb EQUIV_NETLIST=$(ECO_DIR)/$(TOP).v \
     EQUIV_STAMP=$(BUILD)/equivalence_revb/.stamp EQUIV_DIR=$(realpath $(BUILD))/eqcheck_revb
 
-.PHONY: eco-pins eco-buffers eco-route revb revb-equivalence revb-checks
+.PHONY: eco-pins eco-buffers eco-route revb revb-equivalence revb-checks revb-picture
 
 revb: $(ECO_DIR)/$(TOP).stamp
 	$(REVB_MAKE) handoff
@@ -64,3 +64,6 @@ revb-checks: revb
 	    $(REVB_MAKE) $$step || { status=1; echo "== $$step, revision B, failed"; }; \
 	done; \
 	exit $$status
+
+revb-picture: revb
+	$(REVB_MAKE) routed-picture ROUTED_PICTURE=doc/layout_routed_revb.png PICTURE_OPTIONS=

@@ -8,6 +8,9 @@ foreach {layer adjustment} $LAYER_ADJUST {
 }
 global_route -start_incremental
 
+# CLOCK TREE BEFORE
+set clock_before [clock_tree_cells]
+
 # ROWS AND FILL
 # New and moved cells go only into runs of fill and decap cells, so that no
 # other cell moves and only the fill under them is taken out.
@@ -227,6 +230,33 @@ global_route -end_incremental -congestion_report_file $results/eco_2_congestion.
 estimate_parasitics -global_routing
 report_port_paths $results/eco_2_buffers_paths.rpt
 report_check_types -max_slew -max_capacitance -violators
+
+# CLOCK TREE AFTER
+# Every cell of the clock network must keep its master, place, orientation
+# and load count.
+set clock_after [clock_tree_cells]
+set file [open $results/eco_clock_tree.rpt w]
+puts $file [format "%-48s %-28s %10s %10s %-6s %5s  %s" instance master x y orient loads "after the ECO"]
+set changed 0
+dict for {name before} $clock_before {
+    set after [expr {[dict exists $clock_after $name] ? [dict get $clock_after $name] : "missing"}]
+    set same [expr {$after eq $before}]
+    if {!$same} {
+        incr changed
+    }
+    puts $file [format "%-48s %-28s %10d %10d %-6s %5d  %s" $name {*}$before [expr {$same ? "same" : $after}]]
+}
+foreach name [dict keys $clock_after] {
+    if {![dict exists $clock_before $name]} {
+        puts $file "$name added: [dict get $clock_after $name]"
+        incr changed
+    }
+}
+close $file
+puts "clock tree: [dict size $clock_before] cells before, [dict size $clock_after] after, $changed changed"
+if {$changed > 0} {
+    error "the ECO changed $changed cells of the clock tree"
+}
 
 # CHANGES
 set fill_added 0

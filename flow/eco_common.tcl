@@ -34,3 +34,37 @@ proc report_port_paths {report} {
     report_checks -path_delay max -corner slow -from [get_ports -filter "direction == input" {out_* in_*}] \
         -group_path_count 3 -fields {fanout cap slew} -digits 3 >> $report
 }
+
+# Cells of the clock network from the clk port to the register and SRAM pins,
+# with master, place, orientation and the count of pins on the net each drives
+proc clock_tree_cells {} {
+    set cells [dict create]
+    set nets [list [[[block] findBTerm clk] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {__(clkbuf|clkinv|buf|inv|sdlclkp|dlclkp|dlygate)} $master] || [dict exists $cells [$inst getName]]} {
+                continue
+            }
+            set output ""
+            foreach pin [$inst getITerms] {
+                if {[$pin getIoType] eq "OUTPUT" && [$pin getNet] ne "NULL"} {
+                    set output [$pin getNet]
+                }
+            }
+            lassign [$inst getLocation] x y
+            set loads [expr {$output eq "" ? 0 : [llength [$output getITerms]] - 1}]
+            dict set cells [$inst getName] [list $master $x $y [$inst getOrient] $loads]
+            if {$output ne ""} {
+                lappend nets $output
+            }
+        }
+    }
+    return $cells
+}

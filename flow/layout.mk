@@ -216,9 +216,12 @@ check-clock: $(PNR_DIR)/$(TOP).stamp
 	    --max-insertion $(CLOCK_INSERTION_LIMIT) --max-skew $(CLOCK_SKEW_LIMIT) \
 	    --out $(PNR_DIR)/clock_check $(CLOCK_CHECK_OPTIONS)
 
+ROUTED_PICTURE    ?= doc/layout_routed.png
+PICTURE_OPTIONS   ?= --congestion $(PNR_DIR)/5_1_congestion.rpt
+
 routed-picture: $(PNR_DIR)/$(TOP).stamp
-	$(KLAYOUT_PYTHON) flow/draw_layout.py --def $(ROUTED_DEF) --lef $(SC_LEF) $(SRAM_LEF) --out doc/layout_routed.png \
-	    --congestion $(PNR_DIR)/5_1_congestion.rpt
+	$(KLAYOUT_PYTHON) flow/draw_layout.py --def $(ROUTED_DEF) --lef $(SC_LEF) $(SRAM_LEF) --out $(ROUTED_PICTURE) \
+	    $(PICTURE_OPTIONS)
 check-floorplan: $(PNR_DIR)/2_2_scan_stitch.stamp
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl \
 	    --pins pins/north_rev_a.txt --lef $(SC_LEF) $(SRAM_LEF)
