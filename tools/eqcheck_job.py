@@ -37,6 +37,8 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE")
     parser.add_argument("--budget", type=int, required=True, help="wall-clock budget, s")
+    parser.add_argument("--reset", action="append", default=[], help="PORT=VALUE held from power-up")
+    parser.add_argument("--reset-cycles", type=int, default=0, help="clock ticks the reset is held")
     args = parser.parse_args()
 
     folder = Path(args.folder).resolve()
@@ -85,6 +87,14 @@ def main():
     ]
     if constants:
         lines.append(f"constants: {{{constants}}}")
+    # Copies of a clock gate can power up unlike each other, which the reference cannot;
+    # both designs are then compared from the end of a reset.
+    if args.reset:
+        if args.reset_cycles < 1:
+            sys.exit("a reset needs --reset-cycles of 1 or more")
+        resets = ", ".join(f"{port}: {int(value)}" for port, value in (item.split("=") for item in args.reset))
+        lines.append(f"reset: {{{resets}}}")
+        lines.append(f"reset_cycles: {args.reset_cycles}")
     (folder / "job.yaml").write_text("\n".join(lines) + "\n")
     print(f"{folder / 'job.yaml'}: {args.top}, {len(args.remove_port)} ports removed, {len(held)} inputs held")
 
