@@ -146,11 +146,11 @@ EQUIV_STAMP ?= $(BUILD)/equivalence/.stamp
 
 equivalence: $(EQUIV_STAMP)
 $(EQUIV_STAMP): $(SYNTH_DIR)/.stamp FORCE
-	@$(call stale,$@ --key LANES=$(LANES) $(EQUIV_INPUTS)); \
+	@$(call stale,$@ --key LANES=$(LANES) --key "$(EQUIV_JOB_OPTIONS)" $(EQUIV_INPUTS)); \
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
 	$(EQUIV_REF_COMMAND) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -n 30 $(EQUIV_DIR)/reference.log; exit 1; }; \
 	$(EQUIV_JOB_COMMAND) && { $(EQUIV_COMMAND); } && \
-	$(STAMP) write $@ --key LANES=$(LANES) $(EQUIV_INPUTS)
+	$(STAMP) write $@ --key LANES=$(LANES) --key "$(EQUIV_JOB_OPTIONS)" $(EQUIV_INPUTS)
 
 # CONTINUOUS INTEGRATION
 CI_DIR := $(BUILD)/signoff

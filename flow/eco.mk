@@ -45,7 +45,8 @@ REVB_MAKE = $(MAKE) --no-print-directory -o $(ECO_DIR)/$(TOP).stamp PNR_DIR=$(EC
     MODE_SDC_func=$(REVB_SDC_DIR)/func.sdc MODE_SDC_shift=$(REVB_SDC_DIR)/shift.sdc \
     MODE_SDC_capture=$(REVB_SDC_DIR)/capture.sdc SCAN_CHAIN_FILE=$(PNR_DIR)/scan_chains.txt \
     CHECKS_DIR=$(BUILD)/checks_revb EQUIV_NETLIST=$(ECO_DIR)/$(TOP).v \
-    EQUIV_STAMP=$(BUILD)/equivalence_revb/.stamp EQUIV_DIR=$(realpath $(BUILD))/eqcheck_revb
+    EQUIV_STAMP=$(BUILD)/equivalence_revb/.stamp EQUIV_DIR=$(realpath $(BUILD))/eqcheck_revb \
+    EQUIV_JOB_OPTIONS="--reset rst_n=0 --reset-cycles $(RESET_EDGES)"
 
 .PHONY: eco-pins eco-buffers eco-route revb revb-equivalence revb-checks revb-picture
 
