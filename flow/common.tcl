@@ -179,6 +179,16 @@ proc utilization_report {} {
     puts [format "utilization %.1f %%" [expr {100 * ($cells + $taps + $macros) / $core_area}]]
 }
 
+# HOLD REPAIR
+# The tool's own hook, where there is one, decides how ends that already meet the margin are treated.
+proc repair_hold {} {
+    if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/repair_hold.tcl]} {
+        source $::env(PNR_HOOKS)/repair_hold.tcl
+    } else {
+        repair_timing -hold -hold_margin $::HOLD_MARGIN
+    }
+}
+
 proc report_corners {} {
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3

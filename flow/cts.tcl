@@ -545,7 +545,7 @@ report_worst_slack -min -digits 3
 # REPAIR AT BOTH CORNERS
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
-repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_hold
 detailed_placement
 check_placement
 connect_supplies

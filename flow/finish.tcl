@@ -55,6 +55,11 @@ report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -group_path_count 10 -format end
 report_path_groups $results/6_1_final_paths.rpt
 
-if {$antenna_count > 0 || $drc_count > 0 || [llength $unbuffered] > 0} {
-    error "$antenna_count antenna and $drc_count routing violations, [llength $unbuffered] ports without a buffer"
+# A miss on extracted wires stops the flow here, before sign-off.
+set worst_setup [sta::worst_slack -max]
+set worst_hold [sta::worst_slack -min]
+puts [format "extracted worst slack: setup %.3f ns, hold %.3f ns" $worst_setup $worst_hold]
+if {$antenna_count > 0 || $drc_count > 0 || [llength $unbuffered] > 0 || $worst_setup < 0 || $worst_hold < 0} {
+    error "$antenna_count antenna and $drc_count routing violations, [llength $unbuffered] ports without a buffer,\
+        worst setup $worst_setup ns and hold $worst_hold ns"
 }

@@ -17,9 +17,9 @@ report_corners
 global_route -start_incremental
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 repair_timing -setup -setup_margin $SETUP_MARGIN
-repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_hold
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
-repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_hold
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/5_1_congestion_repair.rpt
