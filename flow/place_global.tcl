@@ -24,9 +24,7 @@ foreach group [[block] getGroups] {
 }
 
 # GLOBAL PLACEMENT
-# Timing mode weights the nets by trial repairs. Their buffers are not kept,
-# since most of them were taken out again by the repairs after the tree.
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $PLACE_DENSITY -random_seed $PLACE_SEED
+global_placement -timing_driven -density $PLACE_DENSITY -random_seed $PLACE_SEED
 
 # TIMING
 estimate_parasitics -placement
