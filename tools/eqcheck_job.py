@@ -37,8 +37,7 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE")
     parser.add_argument("--budget", type=int, required=True, help="wall-clock budget, s")
-    parser.add_argument("--reset", action="append", default=[], help="PORT=VALUE held from power-up")
-    parser.add_argument("--reset-cycles", type=int, default=0, help="clock ticks the reset is held")
+    parser.add_argument("--golden", help="a netlist to compare with in place of the RTL, register by register")
     args = parser.parse_args()
 
     folder = Path(args.folder).resolve()
@@ -64,37 +63,45 @@ def main():
         sys.exit(f"{findings}: the reference was refused")
     golden_x = "dont_care" if kinds & {"x", "undriven", "full_case", "parallel_case"} else "free"
 
+    # A netlist of the same registers is compared strictly. Copies of a clock gate
+    # that the layout makes are allowed in place of the one gate they copy.
+    if args.golden:
+        golden = without_ports(Path(args.golden).read_text(), args.remove_port, args.top)
+        (inputs / "golden.v").write_text(golden)
+        lines = [
+            "input_paths:",
+            "  - ['in/golden.v', 'in/reference.v.boxes']",
+            "  - ['in/netlist.v', 'in/reference.v.boxes']",
+        ]
+        mode = ["registers: paired", "cloned_gates: allow"]
+        cells = []
+    else:
+        lines = [
+            "input_paths:",
+            "  - ['in/reference.v', 'in/reference.v.boxes']",
+            "  - ['in/netlist.v', 'in/reference.v.boxes']",
+        ]
+        mode = ["mode: replace", f"golden_x: {golden_x}", "hints: ['in/stages']"]
+        cells = ["coarse_cells: true"]
+
     held = {}
     for item in args.hold:
         port, value = item.split("=")
         held[port] = int(value)
     constants = ", ".join(f"{port}: {value}" for port, value in held.items())
     libraries = ", ".join(f"'{Path(lib).resolve()}'" for lib in args.lib)
-    lines = [
-        "input_paths:",
-        "  - ['in/reference.v', 'in/reference.v.boxes']",
-        "  - ['in/netlist.v', 'in/reference.v.boxes']",
+    lines += [
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: [{libraries}]",
-        "mode: replace",
-        f"golden_x: {golden_x}",
-        "coarse_cells: true",
+        *mode,
+        *cells,
         f"clock: [{', '.join(args.clock)}]",
-        "hints: ['in/stages']",
         f"budget_wall_s: {args.budget}",
         "report_json: report.json",
     ]
     if constants:
         lines.append(f"constants: {{{constants}}}")
-    # Copies of a clock gate can power up unlike each other, which the reference cannot;
-    # both designs are then compared from the end of a reset.
-    if args.reset:
-        if args.reset_cycles < 1:
-            sys.exit("a reset needs --reset-cycles of 1 or more")
-        resets = ", ".join(f"{port}: {int(value)}" for port, value in (item.split("=") for item in args.reset))
-        lines.append(f"reset: {{{resets}}}")
-        lines.append(f"reset_cycles: {args.reset_cycles}")
     (folder / "job.yaml").write_text("\n".join(lines) + "\n")
     print(f"{folder / 'job.yaml'}: {args.top}, {len(args.remove_port)} ports removed, {len(held)} inputs held")
 

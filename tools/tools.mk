@@ -21,7 +21,7 @@ EQUIV_REF_COMMAND = $(SYNTH_RUN) ref --top $(TOP) -G LANES=$(LANES) --lib $(SC_L
 EQUIV_JOB_COMMAND = python3 $(EQUIV_SCRIPTS) --folder $(EQUIV_DIR) --top $(TOP) --netlist $(EQUIV_NETLIST) \
 	--stages $(SYNTH_DIR)/stages --lib $(SC_LIB_SLOW) --lib $(SRAM_LIB) --clock clk \
 	$(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) $(foreach port,$(SCAN_HELD),--hold $(port)=0) \
-	--budget $(EQUIV_BUDGET_S) $(EQUIV_JOB_OPTIONS)
+	--budget $(EQUIV_BUDGET_S) $(if $(EQUIV_GOLDEN),--golden $(EQUIV_GOLDEN))
 EQUIV_COMMAND = cd $(EQUIV_DIR) && $(EQUIV_RUN) --config job.yaml > check.log 2>&1; status=$$?; \
 	tail -n 20 check.log; exit $$status
 
