@@ -140,17 +140,17 @@ lanes:
 # The last netlist of the flow through global placement, else the synthesized one.
 EQUIV_NETLIST ?= $(if $(PLACED_NETLIST),$(PLACED_NETLIST),$(SYNTH_NETLIST))
 EQUIV_BUDGET_S ?= 1800
-EQUIV_INPUTS = $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(SRAM_LIB) $(EQUIV_SCRIPTS) tools/tools.mk
+EQUIV_INPUTS = $(EQUIV_NETLIST) $(EQUIV_GOLDEN) $(SYNTH_NETLIST) $(RTL_FILES) $(SRAM_LIB) $(EQUIV_SCRIPTS) tools/tools.mk
 
 EQUIV_STAMP ?= $(BUILD)/equivalence/.stamp
 
 equivalence: $(EQUIV_STAMP)
 $(EQUIV_STAMP): $(SYNTH_DIR)/.stamp FORCE
-	@$(call stale,$@ --key LANES=$(LANES) --key "$(EQUIV_JOB_OPTIONS)" $(EQUIV_INPUTS)); \
+	@$(call stale,$@ --key LANES=$(LANES) $(EQUIV_INPUTS)); \
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
 	$(EQUIV_REF_COMMAND) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -n 30 $(EQUIV_DIR)/reference.log; exit 1; }; \
 	$(EQUIV_JOB_COMMAND) && { $(EQUIV_COMMAND); } && \
-	$(STAMP) write $@ --key LANES=$(LANES) --key "$(EQUIV_JOB_OPTIONS)" $(EQUIV_INPUTS)
+	$(STAMP) write $@ --key LANES=$(LANES) $(EQUIV_INPUTS)
 
 # CONTINUOUS INTEGRATION
 CI_DIR := $(BUILD)/signoff

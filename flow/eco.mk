@@ -46,13 +46,17 @@ REVB_MAKE = $(MAKE) --no-print-directory -o $(ECO_DIR)/$(TOP).stamp PNR_DIR=$(EC
     MODE_SDC_capture=$(REVB_SDC_DIR)/capture.sdc SCAN_CHAIN_FILE=$(PNR_DIR)/scan_chains.txt \
     CHECKS_DIR=$(BUILD)/checks_revb EQUIV_NETLIST=$(ECO_DIR)/$(TOP).v \
     EQUIV_STAMP=$(BUILD)/equivalence_revb/.stamp EQUIV_DIR=$(realpath $(BUILD))/eqcheck_revb \
-    EQUIV_JOB_OPTIONS="--reset rst_n=0 --reset-cycles $(RESET_EDGES)"
+    EQUIV_GOLDEN=$(PLACED_NETLIST)
 
 .PHONY: eco-pins eco-buffers eco-route revb revb-equivalence revb-checks revb-picture
 
 revb: $(ECO_DIR)/$(TOP).stamp
 	$(REVB_MAKE) handoff
 
+# The ECO netlist is proved against revision A's placed netlist, register by
+# register, which the RTL check proves equal to the RTL. A check of the routed
+# netlist against the RTL itself found no relation between the registers of
+# the clock gate copies within its budget.
 revb-equivalence: revb
 	$(REVB_MAKE) equivalence
 
