@@ -2,6 +2,14 @@ source [file dirname [info script]]/common.tcl
 
 load_stage 2_2_scan_stitch
 
+# TIE CELLS
+# Synthesis feeds the constant bits of all four lanes' threshold registers from
+# one tie cell, over 3 mm of wire that sign-off's extraction put at 0.93 ns of
+# slew. Each load gets a tie cell of its own beside it.
+foreach port {LO HI} {
+    repair_tie_fanout [get_lib_pins */sky130_fd_sc_hd__conb_1/$port]
+}
+
 # PORT BUFFERS
 # Every data port gets a buffer of its own next to the pin. The buffers are
 # kept from later repairs, which would otherwise size them away or take them
