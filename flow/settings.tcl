@@ -81,7 +81,7 @@ set GATE_COPIES        5           ;# clusters of a lane's gated registers, one 
 set TAP_COPIES         3           ;# clusters of a lane tap's free sinks, one tap buffer each
 set TAP_CLEARANCE      12.0        ;# tap and branch buffers kept this far from a macro
 set CTS_MAX_SKEW       0.25        ;# below the taps, at ss
-set CTS_MAX_SLEW       0.20        ;# at register clock pins, at ss, so that tt stays under 150 ps
+set CTS_MAX_SLEW       0.18        ;# at register clock pins, at ss, so that tt stays under 150 ps
 set CTS_BUFFERS        {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set TRUNK_RULE_LAYERS  met3:met4
 set DELAY_BUFFER       sky130_fd_sc_hd__clkbuf_2
