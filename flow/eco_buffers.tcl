@@ -227,8 +227,11 @@ foreach net $touched_nets {
 global_route -end_incremental -congestion_report_file $results/eco_2_congestion.rpt
 
 # PATHS AFTER THE CHANGE
-estimate_parasitics -global_routing
+# Read from placement, as before the change, and then from the global routes
+estimate_parasitics -placement
 report_port_paths $results/eco_2_buffers_paths.rpt
+estimate_parasitics -global_routing
+report_port_paths $results/eco_2_buffers_routed_paths.rpt
 report_check_types -max_slew -max_capacitance -violators
 
 # CLOCK TREE AFTER
