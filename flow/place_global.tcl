@@ -24,7 +24,9 @@ foreach group [[block] getGroups] {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $PLACE_DENSITY -random_seed $PLACE_SEED
+# Timing mode weights the nets by trial repairs. Their buffers are not kept,
+# since the repairs after the tree took most of them out again.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $PLACE_DENSITY -random_seed $PLACE_SEED
 
 # TIMING
 estimate_parasitics -placement
