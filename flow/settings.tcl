@@ -88,7 +88,7 @@ set DELAY_BUFFER       sky130_fd_sc_hd__clkbuf_2
 set DELAY_STEP         0.20        ;# ns a delay buffer adds in front of a tap, at ss
 
 # TIMING REPAIR
-set HOLD_MARGIN        0.05
+set HOLD_MARGIN        0.08        ;# the flow's extraction reads hold about 0.03 ns above sign-off's at ff
 set SETUP_MARGIN       0.0
 set SLEW_MARGIN        20          ;# percent of the SDC's max transition, for max RC at sign-off
 set CAP_MARGIN         20          ;# percent of each capacitance limit
