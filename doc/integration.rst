@@ -56,8 +56,9 @@ the north edge in the same order and leaves every other pin in place.
 Hand-off views
 --------------
 
-``make`` builds every view from a clean checkout into ``build/handoff`` (the
-README lists the tools).
+``make`` builds both revisions from a clean checkout: revision A into
+``build/handoff`` and revision B into ``build/handoff_revb`` (the README lists
+the tools). Each folder holds the same set of views.
 
 ==================  ====================================================
 View                File
@@ -68,11 +69,37 @@ Liberty             tile_engine_ss_100C_1v60.lib, _tt_025C_1v80.lib,
                     _ff_n40C_1v95.lib (func mode, one session per corner)
 Netlist             tile_engine.v
 Parasitics          one SPEF per corner
-Constraints         constraints/func.sdc, capture.sdc, shift.sdc
-Pin order           north_rev_a.txt, north_rev_b.txt
+Constraints         constraints/func.sdc, capture.sdc, shift.sdc, and for
+                    revision B constraints/revb/func.sdc, capture.sdc,
+                    shift.sdc, which read revision A's and set the 6.5 ns
+                    bus budgets
+Pin order           pins/north_rev_a.txt, pins/north_rev_b.txt
+ECO script          revision B only: flow/eco.mk, eco_common.tcl,
+                    eco_pins.tcl, eco_buffers.tcl, eco_route.tcl
 ==================  ====================================================
 
 The timing views are written from a copy of the func constraints without the
 ``set_driving_cell`` lines, so that the clock port's driver is not counted
 into every arc. They rest on the SRAM's typical-only view, so their SRAM paths
 are estimates.
+
+Revision B
+----------
+
+Revision B is revision A's routed database changed by a scripted ECO, which
+runs in three stages under make (``make revb``, folder ``build/pnr_eco``):
+
+- ``eco_pins.tcl`` reads the routed revision A database, moves the 92
+  ``out_*`` pins to the places that ``pins/north_rev_b.txt`` gives, and stops
+  if any other pin would move.
+- ``eco_buffers.tcl`` moves each ``out_*`` port buffer under its new pin and
+  puts sky130_fd_sc_hd__buf_8 repeaters, one every 700 um, between the
+  buffer's old place and the pin. Each new or moved cell takes the nearest
+  span of fill, and only that fill is taken out. Global routing is
+  incremental, and only the touched nets lose their wires.
+- ``eco_route.tcl`` routes the touched nets, and the revision A finish stage
+  checks and writes the result.
+
+The ECO changes no flip-flop, clock tree cell or SRAM, and the revision A
+database is not changed. To rerun it on a new revision A database, rebuild
+revision A with ``make route`` and then run ``make revb``.

@@ -737,10 +737,19 @@ delivered.
 - Moved flops keep their clock leaves and their scan chains. Output flops move
   at most about 100 um, since a longer leaf wire would break the clock slew.
 - The ECO is a script on revision A's routed database. It moves the ``out_*``
-  pins, buffers the output and ``out_ready`` paths inside the north band and
-  resizes cells on them.
+  pins, moves each ``out_*`` port buffer under its new pin and puts a chain of
+  repeaters along the north band between the buffer's old place and the pin.
 - The ECO netlist is proved equivalent to the RTL, and the clock tree is shown
   unchanged instance for instance.
 
 The output skid buffer is placed at the east end of the revision A pin span,
 about 0.9 mm from the revision B pins.
+
+At 6.5 ns outside, a wide-bus path has 12.5 - 6.5 - 0.375 = 5.625 ns inside
+the block, counted from the mean clock arrival. The output flops and the port
+buffers of revision A sit 1.2 to 1.4 mm from the new pins. A
+sky130_fd_sc_hd__buf_8 drives about 700 um of wire in about 0.55 ns at ss,
+with under 0.5 ns of slew, so the moved port buffer and two repeaters cost
+about 1.5 ns and keep every net under the 0.75 ns slew limit. ``in_valid``
+keeps its pin, so its path loses the full 1.5 ns of budget and becomes the
+worst port path of revision B.

@@ -19,7 +19,16 @@ Clock                       an SDC with a clock-path slew limit of 0.10 ns     `
 Scan shift                  netlist copies with chain 3 cut, bypassed,         every fault caught, on every run of the check
                             lengthened, or crossed with chain 4
 Four-state reset            RTL copy with the reset of flag_error removed      caught, on every run of the check
+SRAM input slew             the layout of 5e7ca68, before the layout repaired  ``FAIL``: 399 of 456 SRAM input pins over 0.20 ns
+                            SRAM inputs                                        at ss, worst 0.602 ns on bank 3's din0[18]
+SRAM input slew             a missing SPEF, a SPEF cut in half, a wrong SRAM   each fails (a pin whose driver has no parasitics,
+                            name, a SPEF without one SRAM net, edited logs     no count line, a line not understood)
+ECO clock tree guard        the ECO script with one trunk inverter moved by    ``the ECO changed 1 cells of the clock tree``
+                            0.46 um before the comparison
+Finish stage slack guard    the routed database timed with an 11.0 ns period   ``worst setup -0.118746337890625 ns``, stage fails
 ==========================  =================================================  ==================================================
 
-Each run exits with status 1 (2 for the scan check's fault copies), and the
-clean inputs pass.
+Each run exits with status 1 (2 for the scan check's fault copies and the
+flow stages), and the clean inputs pass. The last four rows were made on
+earlier layouts (the SRAM slew check on that of 5e7ca68, the guards
+on trial layouts of commit e3d00cf).
