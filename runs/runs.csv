@@ -15,3 +15,12 @@ layout_clock_gate_copies,2026-12-25,b15e185 with uncommitted RTL and layout file
 layout_finish,2026-12-25,eece251 with uncommitted layout files,GDS and hand-off views,0.633,0.0,0.076,0,67,683318,59927,port buffers on every data port; slew repaired with 20% margin after legalization and each hold pass (worst 0.680 ns at ss); GDS checked against the DEF; lvs passes; KLayout drc 67 npc.2 markers; runs/layout_finish.rst
 signoff_final,2026-12-25,5e7ca68,sign-off,0.783,0.0,0.072,0,0,672284,59007,whole sign-off: every check passed; verdict FAIL only on two pending rows with nothing to cover; runs/signoff_final.rst
 signoff_final3,2026-12-25,d55e10f (layout of 5e7ca68),sign-off,0.783,0.0,0.072,0,0,672284,59007,SIGNOFF PASS 30 passed; runs/signoff_final.rst
+layout_sram_slew,2026-12-25,a4a884f,routed design,0.590,0.0,0.076,,0,,59545,SRAM data inputs repaired to 0.20 ns at ss (worst 0.155 ns at ss by the SRAM slew check); 584 more cells; runs/layout_cells.rst
+layout_hold_margin_zero,2026-12-25,a4a884f with a hold margin of 0,routed design,0.587,0.0,0.077,,0,,,472 hold buffers; the router still pads ends that meet the margin; cells not counted; runs/layout_cells.rst
+layout_hold_misses_only,2026-12-25,d79aaf0 with placement as before,routed design,0.590,0.0,0.056,,0,,59194,hold repair mends only ends under the margin: 150 hold buffers; clock insertion 3.455 ns at ss; runs/layout_cells.rst
+layout_no_kept_repairs,2026-12-25,d79aaf0,clock check by sign-off,0.691,0.0,0.036,,0,,57325,placement keeps no trial repairs; sign-off clock check failed with 158.2 ps clock pin slew at tt on 66 pins; runs/layout_cells.rst
+layout_leaf_slew,2026-12-25,d79aaf0 with a 0.18 ns leaf slew target,clock check by sign-off,0.660,0.0,0.023,,0,,57316,sign-off clock check passed; insertion 3.476 ns at ss; runs/layout_cells.rst
+layout_ties_split,2026-12-25,f141579,clock electrical slack by sign-off,0.761,0.0,0.028,,0,,59132,kept repairs with ties split and 0.18 ns leaf target; sign-off hold +0.005 ns at ff; runs/layout_cells.rst
+layout_no_kept_ties_split,2026-12-25,f141579 with placement keeping no repairs,clock electrical slack by sign-off,0.631,0.0,0.039,,0,,57286,sign-off hold +0.007 ns at ff on input port paths; runs/layout_cells.rst
+layout_reva_final,2026-12-25,8712f4e,GDS and hand-off views,0.619,0.0,0.085,,0,,57304,hold margin 0.08 ns; sign-off hold +0.051 ns; clock insertion 3.443 ns and skew 0.386 ns at ss; runs/reva_closure.rst
+eco_revb,2026-12-25,8712f4e,GDS and hand-off views,0.619,0.0,0.083,,0,,57488,revision B ECO: 184 repeaters added and 92 port buffers moved; clock tree 916 cells unchanged; runs/eco_revb.rst
