@@ -56,7 +56,7 @@ the north edge in the same order and leaves every other pin in place.
 Hand-off views
 --------------
 
-``make`` builds both revisions from a clean checkout: revision A into
+``make`` and ``make handoff`` build both revisions from a clean checkout: revision A into
 ``build/handoff`` and revision B into ``build/handoff_revb`` (the README lists
 the tools). Each folder holds the same set of views.
 

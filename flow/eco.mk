@@ -31,6 +31,9 @@ $(ECO_DIR)/$(TOP).stamp: $(ECO_DIR)/eco_3_route.stamp FORCE
 	$(call pnr_stage,$(TOP),flow/finish.tcl,$(ECO_COMMON),$(ECO_DIR),$<,$(ECO_VARIABLES) FINISH_FROM=eco_3_route)
 
 eco-route: $(ECO_DIR)/$(TOP).stamp
+
+# The hand-off holds both revisions.
+handoff: revb
 endif
 
 # VIEWS, CHECKS AND EQUIVALENCE OF REVISION B
