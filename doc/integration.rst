@@ -56,9 +56,9 @@ the north edge in the same order and leaves every other pin in place.
 Hand-off views
 --------------
 
-``make`` and ``make handoff`` build both revisions from a clean checkout: revision A into
-``build/handoff`` and revision B into ``build/handoff_revb`` (the README lists
-the tools). Each folder holds the same set of views.
+``make`` and ``make handoff`` build both revisions from a clean checkout:
+revision A into ``build/handoff`` and revision B into ``build/handoff_revb``
+(the README lists the tools). Each folder holds the same set of views.
 
 ==================  ====================================================
 View                File
