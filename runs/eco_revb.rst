@@ -93,6 +93,22 @@ Clock tree cells, before and after     916    0 changed
 =====================================  =====  ================================
 
 Cells added and moved come to 276 of the 1,200 that the specification allows.
+Sign-off's frozen check, with revision A's routed DEF as its start and the
+``out_*`` pins excepted, read in ``build/signoff/revb_record``::
+
+  PASS  frozen       5 of 5 items passed
+          pass clock_tree: 0 changes
+          pass logic: 0 changes
+          pass outline: 0 changes
+          pass pins: 0 changes
+          pass listed: 0 frozen.except names that match no change
+          note: pins: frozen.except allows 92 changes
+  figures: cells_added=184 cells_removed=0 cells_resized=0 cells_moved=92 nets_rerouted=378
+  PASS  goals: eco_cells 276 (at most 1200)
+
+Its count of rerouted nets (378) is ten higher than the ECO's own (368). The
+router may change neighbouring wires while it routes the touched nets, but
+the ten were not looked into.
 
 Equivalence
 -----------
