@@ -1,4 +1,4 @@
-include = "signoff/tile_engine.limits.toml"
+include = ["signoff/tile_engine_revb.targets.toml", "signoff/tile_engine.limits.toml"]
 name = "tile_engine-revb"
 design = "design.json"
 
@@ -11,13 +11,6 @@ layout_dir = "build/pnr_eco"
 synth = "$synth_dir/tile_engine.v"
 def = "$layout_dir/tile_engine.def"
 gds = "$layout_dir/tile_engine.gds"
-
-# Revision B's budgets on the wide buses, ahead of the locked 5.0 ns entry so that they bind
-[[timing.port]]
-name = ["in_*", "out_*"]
-modes = ["func", "capture"]
-input_ns = [0.0, 6.5]
-output_ns = [0.0, 6.5]
 
 [frozen]
 start = "$start_dir/tile_engine.def"
