@@ -26,9 +26,12 @@ SRAM input slew             a missing SPEF, a SPEF cut in half, a wrong SRAM   e
 ECO clock tree guard        the ECO script with one trunk inverter moved by    ``the ECO changed 1 cells of the clock tree``
                             0.46 um before the comparison
 Finish stage slack guard    the routed database timed with an 11.0 ns period   ``worst setup -0.118746337890625 ns``, stage fails
+Wide-bus budgets            revision B SDCs at 6.4 ns, and revision A's at     ``FAIL func: input delay of in_data[25] is 6.4 ns,
+                            5.0 ns, held to 6.5 ns                             under 6.5 ns``, 159 problems each
 ==========================  =================================================  ==================================================
 
 Each run exits with status 1 (2 for the scan check's fault copies and the
-flow stages), and the clean inputs pass. The last four rows were made on
+flow stages), and the clean inputs pass. The last five rows were made on
 earlier layouts (the SRAM slew check on that of 5e7ca68, the guards
-on trial layouts of commit e3d00cf).
+on trial layouts of commit e3d00cf, the budget check on the revision B
+layout of 8712f4e).

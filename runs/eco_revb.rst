@@ -140,6 +140,18 @@ On the way
   which builds revision B's views with revision A's rules. The ECO rules are
   now left out of the inner make.
 
+Sign-off
+--------
+
+The whole sign-off with ``--release`` printed ``SIGNOFF PASS
+tile_engine-revb: 31 passed`` (runs/signoff_release.rst). Its worst port
+paths at the 6.5 ns budgets are ``in_valid`` at +0.780 ns and ``out_data[0]``
+at +2.551 ns at ss, and its hold at ff is +0.052 ns. Sign-off holds the wide
+buses to the locked 5.0 ns entry whatever the revision B configuration sets,
+so the project's port budget check holds the revision B constraints to
+6.5 ns, and the item stays open in ``signoff/pending`` as a fault of the
+command.
+
 Not checked
 -----------
 

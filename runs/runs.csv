@@ -24,3 +24,5 @@ layout_ties_split,2026-12-25,f141579,clock electrical slack by sign-off,0.761,0.
 layout_no_kept_ties_split,2026-12-25,f141579 with placement keeping no repairs,clock electrical slack by sign-off,0.631,0.0,0.039,,0,,57286,sign-off hold +0.007 ns at ff on input port paths; runs/layout_cells.rst
 layout_reva_final,2026-12-25,8712f4e,GDS and hand-off views,0.619,0.0,0.085,,0,,57304,hold margin 0.08 ns; sign-off hold +0.051 ns; clock insertion 3.443 ns and skew 0.386 ns at ss; runs/reva_closure.rst
 eco_revb,2026-12-25,8712f4e,GDS and hand-off views,0.619,0.0,0.083,,0,,57488,revision B ECO: 184 repeaters added and 92 port buffers moved; clock tree 916 cells unchanged; runs/eco_revb.rst
+signoff_reva_release,2026-12-25,8712f4e,sign-off,0.627,0.0,0.051,0,0,669600,57356,SIGNOFF PASS tile_engine: 30 passed (--release); runs/signoff_release.rst
+signoff_revb_release,2026-12-25,8712f4e,sign-off,0.627,0.0,0.052,0,0,672362,57540,SIGNOFF PASS tile_engine-revb: 31 passed (--release); port budget item open on a fault of the command; runs/signoff_release.rst
