@@ -48,7 +48,7 @@ REVB_MAKE = $(MAKE) --no-print-directory -o $(ECO_DIR)/$(TOP).stamp PNR_DIR=$(EC
     MODE_SDC_func=$(REVB_SDC_DIR)/func.sdc MODE_SDC_shift=$(REVB_SDC_DIR)/shift.sdc \
     MODE_SDC_capture=$(REVB_SDC_DIR)/capture.sdc SCAN_CHAIN_FILE=$(PNR_DIR)/scan_chains.txt \
     CHECKS_DIR=$(BUILD)/checks_revb EQUIV_NETLIST=$(ECO_DIR)/$(TOP).v PORT_BUDGET_NS=6.5 \
-    EQUIV_STAMP=$(BUILD)/equivalence_revb/.stamp EQUIV_DIR=$(realpath $(BUILD))/eqcheck_revb \
+    EQUIV_STAMP=$(BUILD)/equivalence_revb/.stamp EQUIV_DIR=$(realpath $(BUILD))/equivalence_revb_work \
     EQUIV_GOLDEN=$(PLACED_NETLIST)
 
 .PHONY: eco-pins eco-buffers eco-route revb revb-equivalence revb-checks revb-picture
