@@ -65,10 +65,10 @@ View                File
 ==================  ====================================================
 GDS                 tile_engine.gds
 LEF abstract        tile_engine.lef
-Liberty             tile_engine_ss_100C_1v60.lib, _tt_025C_1v80.lib,
-                    _ff_n40C_1v95.lib (func mode, one session per corner)
+Liberty             tile_engine_MODE_CORNER.lib, nine per revision (below)
 Netlist             tile_engine.v
-Parasitics          one SPEF per corner
+Parasitics          tile_engine_ss_100C_1v60.spef, _tt_025C_1v80.spef,
+                    _ff_n40C_1v95.spef
 Constraints         constraints/func.sdc, capture.sdc, shift.sdc, and for
                     revision B constraints/revb/func.sdc, capture.sdc,
                     shift.sdc, which read revision A's and set the 6.5 ns
@@ -78,10 +78,34 @@ ECO script          revision B only: flow/eco.mk, eco_common.tcl,
                     eco_pins.tcl, eco_buffers.tcl, eco_route.tcl
 ==================  ====================================================
 
-The timing views are written from a copy of the func constraints without the
+Each revision has a timing view for each mode and corner. The top level times
+scan shift at 25 MHz and capture at 80 MHz through the block, and functional
+paths at 80 MHz.
+
+=======  =======  ====================================  ====================================
+Mode     Clock    Revision A (build/handoff)            Revision B (build/handoff_revb)
+=======  =======  ====================================  ====================================
+func     12.5 ns  tile_engine_func_ss_100C_1v60.lib     tile_engine_func_ss_100C_1v60.lib
+                  tile_engine_func_tt_025C_1v80.lib     tile_engine_func_tt_025C_1v80.lib
+                  tile_engine_func_ff_n40C_1v95.lib     tile_engine_func_ff_n40C_1v95.lib
+shift    40 ns    tile_engine_shift_ss_100C_1v60.lib    tile_engine_shift_ss_100C_1v60.lib
+                  tile_engine_shift_tt_025C_1v80.lib    tile_engine_shift_tt_025C_1v80.lib
+                  tile_engine_shift_ff_n40C_1v95.lib    tile_engine_shift_ff_n40C_1v95.lib
+capture  12.5 ns  tile_engine_capture_ss_100C_1v60.lib  tile_engine_capture_ss_100C_1v60.lib
+                  tile_engine_capture_tt_025C_1v80.lib  tile_engine_capture_tt_025C_1v80.lib
+                  tile_engine_capture_ff_n40C_1v95.lib  tile_engine_capture_ff_n40C_1v95.lib
+=======  =======  ====================================  ====================================
+
+Each view is written in an OpenROAD session of its own, with one corner's
+libraries and parasitics loaded, so that no corner's delays leak into
+another's view. The func session of each corner extracts that corner's
+parasitics, and the shift and capture sessions read them. The views are
+written from copies of the mode's constraints without the
 ``set_driving_cell`` lines, so that the clock port's driver is not counted
-into every arc. They rest on the SRAM's typical-only view, so their SRAM paths
-are estimates.
+into every arc. In shift, ``test_mode`` is 1 and ``scan_en`` is timed, and in
+capture ``test_mode`` is 1 and ``scan_en`` is 0. Revision B's views read its
+own constraints, with the 6.5 ns bus budgets. The views rest on the SRAM's
+typical-only view, so their SRAM paths are estimates.
 
 Revision B
 ----------

@@ -43,8 +43,7 @@ HANDOFF_REVB_DIR ?= $(BUILD)/handoff_revb
 ECO_SCRIPTS      := flow/eco.mk flow/eco_common.tcl flow/eco_pins.tcl flow/eco_buffers.tcl flow/eco_route.tcl
 REVB_MAKE = $(MAKE) --no-print-directory -o $(ECO_DIR)/$(TOP).stamp PNR_DIR=$(ECO_DIR) HANDOFF_DIR=$(HANDOFF_REVB_DIR) \
     HANDOFF_CONSTRAINTS="$(wildcard constraints/*.sdc constraints/*.tcl) $(REVB_SDC)" \
-    HANDOFF_MODE_SDC="$(foreach mode,func shift capture,$(REVB_SDC_DIR)/$(mode).sdc)" \
-    HANDOFF_MODEL_SDC=$(REVB_SDC_DIR)/$(HANDOFF_MODE).sdc HANDOFF_EXTRA="$(ECO_SCRIPTS)" \
+    HANDOFF_MODE_DIR=$(REVB_SDC_DIR) HANDOFF_EXTRA="$(ECO_SCRIPTS)" \
     MODE_SDC_func=$(REVB_SDC_DIR)/func.sdc MODE_SDC_shift=$(REVB_SDC_DIR)/shift.sdc \
     MODE_SDC_capture=$(REVB_SDC_DIR)/capture.sdc SCAN_CHAIN_FILE=$(PNR_DIR)/scan_chains.txt \
     CHECKS_DIR=$(BUILD)/checks_revb EQUIV_NETLIST=$(ECO_DIR)/$(TOP).v PORT_BUDGET_NS=6.5 \

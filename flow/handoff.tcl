@@ -2,6 +2,7 @@ source [file dirname [info script]]/common.tcl
 
 set design $::env(DESIGN_NAME)
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
 set out $::env(HANDOFF_DIR)
 
 # VIEWS
@@ -17,14 +18,16 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 
 # PARASITICS
-extract_parasitics -ext_model_file $::env(HANDOFF_RC_RULES)
-write_spef $out/${design}_$corner.spef
+if {$::env(HANDOFF_EXTRACT)} {
+    extract_parasitics -ext_model_file $::env(HANDOFF_RC_RULES)
+    write_spef $out/${design}_$corner.spef
+}
 read_spef $out/${design}_$corner.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # TIMING MODEL
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $out/${design}_${mode}_$corner.lib
 
 # ABSTRACT
 if {$::env(HANDOFF_ABSTRACT)} {

@@ -138,10 +138,11 @@ $(PNR_DIR)/gds.stamp: $(PNR_DIR)/$(TOP).stamp FORCE
 gds: $(PNR_DIR)/gds.stamp
 
 # HAND-OFF VIEWS
-# Each corner's timing view and parasitics come from a session of its own.
-# The model's SDC is a copy of the constraints without set_driving_cell.
+# Each corner's parasitics come from a session of its own, and each timing view
+# from a session of its own for each mode and corner. The models' SDCs are
+# copies of the constraints without set_driving_cell.
 HANDOFF_DIR     ?= $(BUILD)/handoff
-HANDOFF_MODE    := func
+HANDOFF_MODES   := func shift capture
 HANDOFF_SDC_DIR  = $(HANDOFF_DIR)/model_constraints
 RC_RULES_DIR    ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -151,31 +152,39 @@ HANDOFF_LIBS_ff_n40C_1v95 = $(SC_LIB_FAST) $(SRAM_LIB)
 HANDOFF_RC_ss_100C_1v60  = $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 HANDOFF_RC_tt_025C_1v80  = $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
 HANDOFF_RC_ff_n40C_1v95  = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
-# The constraints of the revision, by mode, and the mode whose SDC the timing views take
+# The constraints of the revision, by mode
 HANDOFF_CONSTRAINTS ?= $(wildcard constraints/*.sdc constraints/*.tcl)
-HANDOFF_MODE_SDC    ?= $(foreach mode,func shift capture,constraints/$(mode).sdc)
-HANDOFF_MODEL_SDC   ?= constraints/$(HANDOFF_MODE).sdc
+HANDOFF_MODE_DIR    ?= constraints
+HANDOFF_MODE_SDC     = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_MODE_DIR)/$(mode).sdc)
 HANDOFF_EXTRA       ?=
 HANDOFF_INPUTS = flow/handoff.tcl $(FLOW_COMMON) $(PNR_DIR)/gds.stamp $(HANDOFF_CONSTRAINTS) pins/*.txt $(HANDOFF_EXTRA) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(corner)) $(HANDOFF_RC_$(corner)))
 
-# $(call handoff_session,CORNER,ABSTRACT)
+# $(call handoff_session,CORNER,MODE,EXTRACT,ABSTRACT)
 define handoff_session
-	echo "handoff: $(1)"; \
-	if ! RESULTS_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$(1))" \
-	    HANDOFF_RC_RULES=$(HANDOFF_RC_$(1)) HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$(HANDOFF_MODEL_SDC) HANDOFF_ABSTRACT=$(2) \
-	    $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$(1).log 2>&1; then \
-	    tail -n 30 $(HANDOFF_DIR)/$(1).log; echo "handoff: $(1) failed"; exit 1; \
+	echo "handoff: $(2) $(1)"; \
+	if ! RESULTS_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(2) \
+	    HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$(1))" HANDOFF_RC_RULES=$(HANDOFF_RC_$(1)) \
+	    HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$(HANDOFF_MODE_DIR)/$(2).sdc HANDOFF_EXTRACT=$(3) HANDOFF_ABSTRACT=$(4) \
+	    $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$(2)_$(1).log 2>&1; then \
+	    tail -n 30 $(HANDOFF_DIR)/$(2)_$(1).log; echo "handoff: $(2) $(1) failed"; exit 1; \
 	fi; \
-	if grep -E '$(UNMATCHED)' $(HANDOFF_DIR)/$(1).log; then echo "handoff: a constraint matches nothing"; exit 1; fi;
+	if grep -E '$(UNMATCHED)' $(HANDOFF_DIR)/$(2)_$(1).log; then echo "handoff: a constraint matches nothing"; exit 1; fi;
+endef
+
+# The func session of each corner extracts the parasitics that the test modes read.
+define handoff_corner
+	$(call handoff_session,$(1),func,1,$(2)) \
+	$(call handoff_session,$(1),shift,0,0) \
+	$(call handoff_session,$(1),capture,0,0)
 endef
 
 HANDOFF_FILES = $(TOP).gds $(TOP).lef $(TOP).v \
-    $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).spef $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode)_$(corner).lib)) \
     $(HANDOFF_MODE_SDC) $(addprefix pins/,$(notdir $(wildcard pins/*.txt))) $(HANDOFF_EXTRA)
 
 $(HANDOFF_DIR)/.stamp: $(PNR_DIR)/gds.stamp FORCE
-	@hash=$$( { cat $(HANDOFF_INPUTS); echo $(PNR_DIR); } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { cat $(HANDOFF_INPUTS); echo $(PNR_DIR) $(HANDOFF_MODES); } | sha256sum | cut -c1-64 ); \
 	if [ "$$(cat $@ 2>/dev/null)" = "$$hash" ]; then \
 	    echo "handoff: up to date"; exit 0; \
 	fi; \
@@ -186,9 +195,9 @@ $(HANDOFF_DIR)/.stamp: $(PNR_DIR)/gds.stamp FORCE
 	    cp $$file $(HANDOFF_DIR)/$$file || exit 1; \
 	done; \
 	if grep -rq set_driving_cell $(HANDOFF_SDC_DIR); then echo "handoff: set_driving_cell left in the model's SDC"; exit 1; fi; \
-	$(call handoff_session,ss_100C_1v60,0) \
-	$(call handoff_session,tt_025C_1v80,1) \
-	$(call handoff_session,ff_n40C_1v95,0) \
+	$(call handoff_corner,ss_100C_1v60,0) \
+	$(call handoff_corner,tt_025C_1v80,1) \
+	$(call handoff_corner,ff_n40C_1v95,0) \
 	cp $(FINAL_GDS) $(FINAL_NETLIST) $(HANDOFF_DIR)/ && \
 	cp pins/*.txt $(HANDOFF_DIR)/pins/ && \
 	$(if $(HANDOFF_EXTRA),cp --parents $(HANDOFF_EXTRA) $(HANDOFF_DIR)/ &&) \
