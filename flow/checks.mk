@@ -59,3 +59,11 @@ check-port-budgets: $(PNR_DIR)/$(TOP).stamp
 	$(PYTHON) scripts/check_port_budgets.py --def $(ROUTED_DEF) --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) \
 	    --lib $(SC_LIB_SLOW) $(SRAM_LIB) --mode func $(MODE_SDC_func) --mode capture $(MODE_SDC_capture) \
 	    --budget $(PORT_BUDGET_NS) --out $(CHECKS_DIR)/port-budgets
+
+# SRAM ANTENNA GATE AREA
+# The run-time LEF's gate area on each SRAM input may not exceed what the kit's
+# netlist puts behind that pin, or antenna ratios into the macro would read low.
+.PHONY: check-sram-antenna
+
+check-sram-antenna: $(KIT_DIR)/.stamp
+	$(PYTHON) scripts/sram_gate_area.py $(SRAM_KIT)/spice/$(SRAM_NAME).spice --top $(SRAM_NAME) --lef $(SRAM_LEF)
