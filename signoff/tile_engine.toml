@@ -26,7 +26,7 @@ sdc = ["constraints/capture.sdc"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
-lib = { typical = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
+lib = { typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[inserted]]
@@ -52,4 +52,4 @@ workload = "test=workload,case=workload"
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "the SRAM view limits address and mask pins to 0.04 ns, the end of its own tables, which no driver over a placed wire meets; sign-off holds them to the SDC's 0.75 ns design limit, the layout repairs every SRAM data input to 0.20 ns at ss from a copy of the view that sets that limit, and the project's SRAM slew check (make check-sram-slew) fails any pin over 0.20 ns at ss in any mode"
+reason = "the kit's SRAM view limits address and mask pins to 0.04 ns, the end of its own tables, which no driver over a placed wire meets; sign-off holds them to the SDC's 0.75 ns design limit, the layout repairs every SRAM data input to 0.20 ns at ss, and the project's SRAM slew check (make check-sram-slew) fails any pin over 0.20 ns at ss in any mode"
