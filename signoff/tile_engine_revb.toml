@@ -12,14 +12,16 @@ synth = "$synth_dir/tile_engine.v"
 def = "$layout_dir/tile_engine.def"
 gds = "$layout_dir/tile_engine.gds"
 
-# Revision B's budgets on the wide buses. Sign-off binds the locked 5.0 ns entry first wherever this
-# one stands, so this entry holds nothing (signoff/pending, row revb_port_budgets) and the project's
-# port budget check holds the revision B SDCs to 6.5 ns instead.
+# Revision B's budgets on the wide buses, 6.5 ns of the 12.5 ns period, in ns and as a share of the
+# period. Sign-off binds the locked 5.0 ns entry in either form (signoff/pending, row revb_port_budgets),
+# so the project's port budget check holds the revision B SDCs to 6.5 ns.
 [[timing.port]]
 name = ["in_*", "out_*"]
 modes = ["func", "capture"]
 input_ns = [0.0, 6.5]
 output_ns = [0.0, 6.5]
+input_pct = [0.0, 52.0]
+output_pct = [0.0, 52.0]
 
 [frozen]
 start = "$start_dir/tile_engine.def"
@@ -49,7 +51,7 @@ sdc = ["constraints/revb/capture.sdc"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
-lib = { typical = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
+lib = { typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[inserted]]
@@ -75,4 +77,4 @@ workload = "test=workload,case=workload"
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "the SRAM view limits address and mask pins to 0.04 ns, the end of its own tables, which no driver over a placed wire meets; sign-off holds them to the SDC's 0.75 ns design limit, the layout repairs every SRAM data input to 0.20 ns at ss from a copy of the view that sets that limit, and the project's SRAM slew check (make check-sram-slew) fails any pin over 0.20 ns at ss in any mode"
+reason = "the kit's SRAM view limits address and mask pins to 0.04 ns, the end of its own tables, which no driver over a placed wire meets; sign-off holds them to the SDC's 0.75 ns design limit, the layout repairs every SRAM data input to 0.20 ns at ss, and the project's SRAM slew check (make check-sram-slew) fails any pin over 0.20 ns at ss in any mode"
