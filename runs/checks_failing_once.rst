@@ -28,6 +28,9 @@ ECO clock tree guard        the ECO script with one trunk inverter moved by    `
 Finish stage slack guard    the routed database timed with an 11.0 ns period   ``worst setup -0.118746337890625 ns``, stage fails
 Wide-bus budgets            revision B SDCs at 6.4 ns, and revision A's at     ``FAIL func: input delay of in_data[25] is 6.4 ns,
                             5.0 ns, held to 6.5 ns                             under 6.5 ns``, 159 problems each
+SRAM antenna gate area      the run-time LEF with 0.7 um2 on every input, and   ``FAIL ... gate area above the netlist's on 59
+                            the kit's LEF, which has none                      inputs``, and ``FAIL ... no ANTENNAGATEAREA on 59
+                                                                               inputs``
 ==========================  =================================================  ==================================================
 
 Each run exits with status 1 (2 for the scan check's fault copies and the
