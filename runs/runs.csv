@@ -26,3 +26,5 @@ layout_reva_final,2026-12-25,8712f4e,GDS and hand-off views,0.619,0.0,0.085,,0,,
 eco_revb,2026-12-25,8712f4e,GDS and hand-off views,0.619,0.0,0.083,,0,,57488,revision B ECO: 184 repeaters added and 92 port buffers moved; clock tree 916 cells unchanged; runs/eco_revb.rst
 signoff_reva_release,2026-12-25,8712f4e,sign-off,0.627,0.0,0.051,0,0,669600,57356,SIGNOFF PASS tile_engine: 30 passed (--release); runs/signoff_release.rst
 signoff_revb_release,2026-12-25,8712f4e,sign-off,0.627,0.0,0.052,0,0,672362,57540,SIGNOFF PASS tile_engine-revb: 31 passed (--release); port budget item open on a fault of the command; runs/signoff_release.rst
+signoff_release_101,2026-12-26,8561653,sign-off,0.627,0.0,0.051,0,0,669600,57356,make signoff --release from a fresh clone: SIGNOFF PASS tile_engine 30 passed; runs/signoff_release_101.rst
+signoff_release_101_revb,2026-12-26,8561653,sign-off,0.627,0.0,0.052,0,0,672362,57540,same run: SIGNOFF PASS tile_engine-revb 31 passed; port budget item open on a fault of the command; runs/signoff_release_101.rst
