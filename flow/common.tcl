@@ -179,6 +179,16 @@ proc utilization_report {} {
     puts [format "utilization %.1f %%" [expr {100 * ($cells + $taps + $macros) / $core_area}]]
 }
 
+# SETUP REPAIR
+# The tool's own hook, where there is one, decides which cells setup repair may change.
+proc repair_setup {} {
+    if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/repair_setup.tcl]} {
+        source $::env(PNR_HOOKS)/repair_setup.tcl
+    } else {
+        repair_timing -setup -setup_margin $::SETUP_MARGIN
+    }
+}
+
 # HOLD REPAIR
 # The tool's own hook, where there is one, decides how ends that already meet the margin are treated.
 proc repair_hold {} {

@@ -543,8 +543,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # REPAIR AT BOTH CORNERS
+# Setup waits for the global routes. Repaired here on placement estimates, it
+# sized 10,000 cells and rebuffered 4,600 nets for 3 failing endpoints.
 repair_design
-repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_hold
 detailed_placement
 check_placement

@@ -16,7 +16,7 @@ report_corners
 # broke the slew limit at sign-off, so slew is repaired again after each pass.
 global_route -start_incremental
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
-repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_setup
 repair_hold
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 repair_hold

@@ -45,6 +45,8 @@ set SCAN_TREE_BUFFER   sky130_fd_sc_hd__buf_8
 set SCAN_LEAF_BUFFER   sky130_fd_sc_hd__buf_4
 set SCAN_LEAF_FANOUT   32          ;# scan enable pins per leaf buffer
 set SCAN_TREE_FANOUT   12          ;# buffers per buffer above the leaves
+set SCAN_BUFFER_SIZES  {sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
+set SCAN_ENABLE_SLEW   0.45        ;# ns at ss on placement estimates, under the repair target for the wires to come
 set SCAN_NOT_LAST      {*u_reset_sync.stage?0?*}
 set SCAN_MAP {
     dfxtp  sdfxtp
@@ -89,9 +91,9 @@ set DELAY_STEP         0.20        ;# ns a delay buffer adds in front of a tap, 
 
 # TIMING REPAIR
 set HOLD_MARGIN        0.08        ;# the flow's extraction reads hold about 0.03 ns above sign-off's at ff
-set SETUP_MARGIN       0.0
-set SLEW_MARGIN        20          ;# percent of the SDC's max transition, for max RC at sign-off
-set CAP_MARGIN         20          ;# percent of each capacitance limit
+set SETUP_MARGIN       0.35        ;# on global routes, which read about 0.1 ns under sign-off
+set SLEW_MARGIN        10          ;# percent of the SDC's max transition, on the flow's estimates
+set CAP_MARGIN         10          ;# percent of each capacitance limit; the routed design is repaired again
 
 # GLOBAL ROUTE
 set LAYER_ADJUST       {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
@@ -100,6 +102,7 @@ set DIODE_CELL         sky130_fd_sc_hd__diode_2
 set ANTENNA_MARGIN     30          ;# percent below the allowed ratios
 
 # DETAILED ROUTE AND FILL
+set SIGNOFF_RC_SLOW    $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre   ;# sign-off's slow-corner extraction
 set DETAIL_ROUTE_ITERATIONS 64
 set DECAP_CELLS        {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
 set FILL_CELLS         {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
