@@ -158,7 +158,20 @@ capacitance after detailed routing on wires extracted with sign-off's slow
 rules. ``make`` rebuilt it from committed files at commit 0df3f31 and gave
 the same DEFs as the trial, byte for byte.
 
-Cells added by kind and kept to the end (``scripts/cells_by_stage.py``):
+Standard cells after each stage (``scripts/cells_by_stage.py``):
+
+====================  ===========  ===========
+Stage                 Release 1.0  Release 1.1
+====================  ===========  ===========
+Synthesis             47,286       47,286
+Scan stitch           47,879       47,879
+Detailed placement    53,671       52,225
+Clock tree            57,175       53,272
+Global route          57,304       53,872
+Detailed route        57,304       53,884
+====================  ===========  ===========
+
+Cells added by kind and kept to the end:
 
 ==================  ===========  ===========
 Kind                Release 1.0  Release 1.1
@@ -182,8 +195,9 @@ trees with one load (1,285).
 
 Sign-off figures come from ``signoff run --record`` on each layout (every
 check but lock, coverage, mutants, gatesim, equiv, rtl, DRC and LVS; release
-1.0's from its clean-checkout release run). Insertion and skew come from the
-project's clock check.
+1.0's from its clean-checkout release run), and the clean-checkout release
+run of 1.1 read the same figures (runs/signoff_release_11.rst). Insertion
+and skew come from the project's clock check, DRC from that release run.
 
 ==================================  ===========  ===========
 Figure                              Release 1.0  Release 1.1
@@ -204,7 +218,12 @@ Power, registers                    47.49 mW     47.43 mW
 Power, combinational                15.02 mW     14.12 mW
 Power, SRAMs                        76.32 mW     76.32 mW
 Power, total                        163.21 mW    162.67 mW
+DRC markers (sign-off)              0            0
 ==================================  ===========  ===========
+
+The recovery path from the reset synchronizer to ``u_output_skid.out_valid``
+in func at ss took 7.74 ns from the synchronizer's output to the pin in
+release 1.0 and takes 3.01 ns now (slack +3.90 and +8.79 ns).
 
 The worst setup path is still the SRAM read path of a lane (lane 1's
 ``p3_k[0]``), and the worst hold end still an input port path

@@ -31,3 +31,5 @@ signoff_release_101_revb,2026-12-26,8561653,sign-off,0.627,0.0,0.052,0,0,672362,
 layout_reva_11,2026-12-26,0df3f31,GDS and hand-off views,0.511,0.0,0.062,,0,654246,53884,area recovery: no setup repair at the tree and sizing on global routes; scan enable and reset kept; margins 10% and a last repair on sign-off extraction; insertion 3.338 ns and skew 0.425 ns at ss; runs/area_recovery.rst
 signoff_reva_record_11,2026-12-26,0df3f31,sign-off,0.514,0.0,0.034,0,,654474,53975,--record on every check but lock coverage mutants gatesim equiv rtl drc lvs; power 162.67 mW; runs/area_recovery.rst
 signoff_revb_record_11,2026-12-26,0df3f31,sign-off,0.514,0.0,0.038,0,,657237,54159,--record as above with frozen; eco_cells 276; power 163.14 mW; runs/area_recovery.rst
+signoff_release_11,2026-12-26,61e2bbf,sign-off,0.514,0.0,0.034,0,0,654474,53975,make signoff --release from a fresh clone: SIGNOFF PASS tile_engine 30 passed; 53884 standard cells against the 53000 target; runs/signoff_release_11.rst
+signoff_release_11_revb,2026-12-26,61e2bbf,sign-off,0.514,0.0,0.038,0,0,657237,54159,same run: SIGNOFF PASS tile_engine-revb 31 passed; eco_cells 276; port budget item open on a fault of the command; runs/signoff_release_11.rst
