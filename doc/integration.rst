@@ -27,7 +27,11 @@ What the top level provides
 Port budgets
 ------------
 
-Budgets count from the mean clock arrival at the port registers.
+Budgets count from the mean clock arrival at the port registers. Sign-off
+holds each revision to its budgets by its own limits: revision A by
+``signoff/tile_engine.limits.toml``, revision B by
+``signoff/tile_engine_revb.limits.toml``, which differs only in the 6.5 ns
+wide-bus entry. An SDC that gives the buses less fails sign-off's sdc check.
 
 ==========================  ==================  ==================
 Ports                       Revision A          Revision B

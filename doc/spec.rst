@@ -728,7 +728,9 @@ After netlist freeze the top level moves the output bus (every ``out_*`` port)
 to the east third of the north edge in the same order, and tightens the input
 and output delay of both wide buses to 6.5 ns. The input pins stay where they
 are. Revision A ships without these changes, and both revisions are
-delivered.
+delivered. Revision B's budgets are stated in its own limits,
+``signoff/tile_engine_revb.limits.toml``, which sign-off applies to revision B
+in place of revision A's.
 
 - Frozen: the clock tree (no clock buffer added, moved or resized), the SRAM
   placement, every other pin and the RTL.

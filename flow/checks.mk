@@ -49,17 +49,6 @@ check-sram-slew: $(HANDOFF_DIR)/.stamp
 	    --limit $(SRAM_SLEW_LIMIT) --limit-corner $(SRAM_SLEW_CORNER) --instances $(SRAM_INSTANCES) \
 	    --out $(CHECKS_DIR)/sram-slew $(SRAM_SLEW_OPTIONS)
 
-# WIDE-BUS BUDGETS
-# The revision's input and output delay on every in_* and out_* port, at least this many ns in func and capture
-PORT_BUDGET_NS ?= 5.0
-
-.PHONY: check-port-budgets
-
-check-port-budgets: $(PNR_DIR)/$(TOP).stamp
-	$(PYTHON) scripts/check_port_budgets.py --def $(ROUTED_DEF) --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) \
-	    --lib $(SC_LIB_SLOW) $(SRAM_LIB) --mode func $(MODE_SDC_func) --mode capture $(MODE_SDC_capture) \
-	    --budget $(PORT_BUDGET_NS) --out $(CHECKS_DIR)/port-budgets
-
 # SRAM ANTENNA GATE AREA
 # The run-time LEF's gate area on each SRAM input may not exceed what the kit's
 # netlist puts behind that pin, or antenna ratios into the macro would read low.

@@ -1,4 +1,4 @@
-include = "signoff/tile_engine.limits.toml"
+include = "signoff/tile_engine_revb.limits.toml"
 name = "tile_engine-revb"
 design = "design.json"
 
@@ -11,17 +11,6 @@ layout_dir = "build/pnr_eco"
 synth = "$synth_dir/tile_engine.v"
 def = "$layout_dir/tile_engine.def"
 gds = "$layout_dir/tile_engine.gds"
-
-# Revision B's budgets on the wide buses, 6.5 ns of the 12.5 ns period, in ns and as a share of the
-# period. Sign-off binds the locked 5.0 ns entry in either form (signoff/pending, row revb_port_budgets),
-# so the project's port budget check holds the revision B SDCs to 6.5 ns.
-[[timing.port]]
-name = ["in_*", "out_*"]
-modes = ["func", "capture"]
-input_ns = [0.0, 6.5]
-output_ns = [0.0, 6.5]
-input_pct = [0.0, 52.0]
-output_pct = [0.0, 52.0]
 
 [frozen]
 start = "$start_dir/tile_engine.def"
