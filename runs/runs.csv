@@ -33,3 +33,5 @@ signoff_reva_record_11,2026-12-26,0df3f31,sign-off,0.514,0.0,0.034,0,,654474,539
 signoff_revb_record_11,2026-12-26,0df3f31,sign-off,0.514,0.0,0.038,0,,657237,54159,--record as above with frozen; eco_cells 276; power 163.14 mW; runs/area_recovery.rst
 signoff_release_11,2026-12-26,61e2bbf,sign-off,0.514,0.0,0.034,0,0,654474,53975,make signoff --release from a fresh clone: SIGNOFF PASS tile_engine 30 passed; 53884 standard cells against the 53000 target; runs/signoff_release_11.rst
 signoff_release_11_revb,2026-12-26,61e2bbf,sign-off,0.514,0.0,0.038,0,0,657237,54159,same run: SIGNOFF PASS tile_engine-revb 31 passed; eco_cells 276; port budget item open on a fault of the command; runs/signoff_release_11.rst
+signoff_release_111,2026-12-26,d3a80c7,sign-off,0.514,0.0,0.034,0,0,654474,53975,make signoff --release from a fresh clone: SIGNOFF PASS tile_engine 30 passed; DEFs equal to release 1.1; runs/signoff_release_111.rst
+signoff_release_111_revb,2026-12-26,d3a80c7,sign-off,0.514,0.0,0.038,0,0,657237,54159,same run: SIGNOFF PASS tile_engine-revb 31 passed on its own locked limits; eco_cells 276; runs/signoff_release_111.rst
