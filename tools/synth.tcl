@@ -29,6 +29,15 @@ set_keep_hierarchy -across [split $option(units) ","]
 read_rtl -top $top -parameter LANES=$option(lanes) {*}[split $option(rtl) ","]
 read_sdc -read_dir /opt/signoff $option(sdc)
 
+# CLOCK GATING
+# Enabled registers get the kit's scan clock gate. Its test enable is tied low here; the layout
+# flow joins it to scan_en with the scan flops, so that shift reaches every register. Registers
+# behind the RTL's own gates get none, since a second gate there would add its delay to the
+# latest branches of the clock tree.
+if {$option(clock_gate) ne ""} {
+    set_clock_gating -cells $option(clock_gate) -not_behind_gates {*}[split $option(clock_gated) ","]
+}
+
 # BUILD
 synthesize -stages $out/stages
 

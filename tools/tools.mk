@@ -3,11 +3,13 @@ SYNTH_RUN := gatesyn
 SIM_RUN := poppy sim
 EQUIV_RUN := eqcheck
 CHECK_SIM_RUN := $(SIM_RUN) --threads 3
+POWER_SIM_RUN := $(SIM_RUN) --threads 3 --activity-scope tile_engine_tb.dut --activity
 
 # SYNTHESIS
 SYNTH_COMMAND = $(SYNTH_RUN) tools/synth.tcl top=$(TOP) lanes=$(LANES) out=$(SYNTH_DIR) threads=$(THREADS) \
 	cell_lib=$(SC_LIB_SLOW) sram_lib=$(SRAM_LIB) tech_lef=$(TECH_LEF) cell_lef=$(SC_LEF) sram_lef=$(SRAM_LEF) \
-	sdc=$(SYNTH_SDC) dont_use=$(subst $(space),$(comma),$(strip $(DONT_USE_CELLS))) \
+	sdc=$(SYNTH_SDC) clock_gate=$(CLOCK_GATE_CELL) \
+	clock_gated=$(subst $(space),$(comma),$(strip $(CLOCK_GATED))) dont_use=$(subst $(space),$(comma),$(strip $(DONT_USE_CELLS))) \
 	units=$(subst $(space),$(comma),$(strip $(UNITS))) rtl=$(subst $(space),$(comma),$(strip $(RTL_FILES)))
 
 # EQUIVALENCE
