@@ -43,6 +43,13 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 # breaks npc.2 (67 markers on the first routed layout, every one beside an and2_0).
 DONT_USE_CELLS := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__*edf* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__and2_0
 
+# Storage that loads in under 5% of the workload's cycles is clock gated by synthesis with the
+# kit's scan clock gate (runs/power_recovery.rst). Each gate costs its registers a gate delay of
+# clock latency, so busier registers keep their hold multiplexers.
+CLOCK_GATE_CELL := sky130_fd_sc_hd__sdlclkp_4
+CLOCK_GATED := gen_lane*.u_lane/u_chunk_fifo.entry* gen_lane*.u_lane/u_code_unpacker.word_data* \
+	u_token_queue.entry* u_tile_writer/queue* u_tile_writer/packing*
+
 # CONSTRAINTS
 SDC_COMMON := constraints/clock.tcl constraints/ports.tcl constraints/sram.tcl
 SYNTH_SDC := constraints/flow.sdc
@@ -119,7 +126,7 @@ $(BENCH_DIR)/.stamp: FORCE
 
 # SYNTHESIS
 SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) $(SDC_COMMON) tools/synth.tcl tools/tools.mk $(SRAM_LEF) $(SRAM_LIB) $(TECH_LEF) $(SC_LEF)
-SYNTH_KEYS = --key LANES=$(LANES) --key "$(DONT_USE_CELLS)"
+SYNTH_KEYS = --key LANES=$(LANES) --key "$(DONT_USE_CELLS)" --key CLOCK_GATE=$(CLOCK_GATE_CELL) --key "$(CLOCK_GATED)"
 
 synth: $(SYNTH_DIR)/.stamp
 $(SYNTH_NETLIST): $(SYNTH_DIR)/.stamp
