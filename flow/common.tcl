@@ -240,3 +240,60 @@ proc report_path_groups {report} {
         report_checks -path_delay max -format end {*}$arguments
     }
 }
+
+# CLOCK BALANCE
+# A root is a tap buffer or one of the RTL's clock gates and their copies. Its
+# sinks lie below it through tree cells and synthesis's gates; delay buffers
+# go in front of it.
+proc clock_sinks_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {__clk(buf|inv)_|__sdlclkp_} [[$inst getMaster] getName]]} {
+            lappend found {*}[clock_sinks_below [[$inst getFirstOutput] getNet]]
+        } else {
+            lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $found
+}
+
+proc clock_latest {root} {
+    set latest 0.0
+    foreach name [clock_sinks_below [[$root getFirstOutput] getNet]] {
+        set arrival [get_property [get_pins $name] arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            set latest [expr {max($latest, $arrival)}]
+        }
+    }
+    return $latest
+}
+
+proc clock_root_input {root} {
+    return [$root findITerm [expr {[string match *sdlclkp* [[$root getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+proc add_clock_delay {root} {
+    set master [[ord::get_db] findMaster $::DELAY_BUFFER]
+    set index 0
+    while {[[block] findInst ${::CLOCK_PREFIX}_delay_$index] ne "NULL"} {
+        incr index
+    }
+    set name ${::CLOCK_PREFIX}_delay_$index
+    set iterm [clock_root_input $root]
+    set net [$iterm getNet]
+    set cell [odb::dbInst_create [block] $master $name]
+    lassign [$root getLocation] x y
+    $cell setLocation $x [expr {$y - [$master getHeight]}]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    $iterm disconnect
+    set output [odb::dbNet_create [block] ${name}_output]
+    $output setSigType CLOCK
+    [$cell findITerm X] connect $output
+    $iterm connect $output
+    return $cell
+}

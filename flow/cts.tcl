@@ -127,8 +127,9 @@ foreach iterm [$clock_net getITerms] {
     if {[$iterm isOutputSignal]} {
         continue
     }
-    if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
-        lappend gates [$iterm getInst]
+    set inst [$iterm getInst]
+    if {[string match *sdlclkp* [[$inst getMaster] getName]] && [string match $RTL_GATES [$inst getName]]} {
+        lappend gates $inst
     } else {
         lappend sinks $iterm
     }
@@ -180,11 +181,12 @@ foreach gate $gates {
     dict set gate_tap $name lane_$lane
 }
 
-# LANE GATE COPIES
-# A lane's gated registers spread over about 1 mm by 0.5 mm, which costs the
-# tree below its gate one or two levels. The gate is copied once for each
-# cluster of those registers, and each copy stands at its cluster's centre.
-# Every copy shares the enable and test enable of the original.
+# RTL GATE COPIES
+# A lane's gated registers spread over about 1 mm by 0.5 mm, and the rotator's
+# read side over 1 mm along the bank columns, which costs the tree below the
+# gate one or two levels. The gate is copied once for each cluster of those
+# registers, and each copy stands at its cluster's centre. Every copy shares
+# the enable and test enable of the original.
 proc group_by_center {points iterms centers} {
     for {set round 0} {$round < 30} {incr round} {
         set groups [lrepeat [llength $centers] {}]
@@ -248,8 +250,12 @@ proc split_sinks {iterms count} {
 set gate_place [dict create]
 foreach gate $gates {
     set name [$gate getName]
-    if {![regexp {gen_lane\\?\[(\d+)} $name -> lane]} {
-        continue
+    if {[regexp {gen_lane\\?\[(\d+)} $name -> lane]} {
+        set group lane_$lane
+        set copies $GATE_COPIES
+    } else {
+        set group [lindex [split [string map {\\ {}} $name] .] 0]
+        set copies $OTHER_GATE_COPIES
     }
     set gated {}
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -258,7 +264,7 @@ foreach gate $gates {
         }
     }
     set index 0
-    foreach cluster [split_sinks $gated $GATE_COPIES] {
+    foreach cluster [split_sinks $gated $copies] {
         lassign $cluster center members
         if {[llength $members] == 0} {
             continue
@@ -266,11 +272,11 @@ foreach gate $gates {
         if {$index == 0} {
             set copy $gate
         } else {
-            set copy [odb::dbInst_create [block] [$gate getMaster] ${CLOCK_PREFIX}_gate_lane_${lane}_$index]
+            set copy [odb::dbInst_create [block] [$gate getMaster] ${CLOCK_PREFIX}_gate_${group}_$index]
             foreach pin {GATE SCE} {
                 [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
-            set net [add_net ${CLOCK_PREFIX}_gate_lane_${lane}_${index}_output]
+            set net [add_net ${CLOCK_PREFIX}_gate_${group}_${index}_output]
             $net setSigType CLOCK
             [$copy findITerm GCLK] connect $net
             foreach iterm $members {
@@ -278,7 +284,7 @@ foreach gate $gates {
                 $iterm connect $net
             }
             lappend gates $copy
-            dict set gate_tap [$copy getName] lane_$lane
+            dict set gate_tap [$copy getName] [dict get $gate_tap $name]
         }
         dict set gate_place [$copy getName] [clear_of_macros {*}[lmap value $center {expr {round($value)}}]]
         puts [format "gate copy %-45s %4d sinks at %8.1f %8.1f" [$copy getName] [llength $members] \
@@ -309,7 +315,7 @@ set center_net [buffer_path ${CLOCK_PREFIX}_trunk [list [list $pin_x $trunk_y] [
 # Band branches climb the gap between the bank columns first. The west lanes
 # leave the trunk after its second inverter instead of doubling back from the
 # centre, with the fewest inverters that keep the count even.
-set branch_masters [concat [list $clock_master] [lrepeat $BRANCH_INVERTERS $clock_inverter]]
+set branch_masters [concat [lrepeat $BRANCH_BUFFERS $clock_master] [lrepeat $BRANCH_INVERTERS $clock_inverter]]
 set branch_nets [dict create]
 set west_cell [lindex $trunk_cells [expr {$WEST_BRANCH_AFTER - 1}]]
 set west_net [lindex $trunk_nets $WEST_BRANCH_AFTER]
@@ -337,8 +343,8 @@ dict for {tap point} $taps {
 }
 
 # Each tap buffer drives the free sinks near it. The gates hang on their tap's
-# branch net, so a gate counts as one level. The rotator's gate stands beside
-# its tap buffer and the lane gates at their clusters' centres.
+# branch net, so a gate counts as one level. Each gate stands at the centre of
+# the registers and macros that it clocks.
 set tap_nets [dict create]
 dict for {tap point} $taps {
     set buffer [add_clock_buffer ${CLOCK_PREFIX}_tap_$tap {*}$point]
@@ -355,8 +361,13 @@ foreach gate $gates {
     if {[dict exists $gate_place [$gate getName]]} {
         lassign [dict get $gate_place [$gate getName]] x y
     } else {
-        lassign [dict get $taps [dict get $gate_tap [$gate getName]]] x y
-        set y [expr {$y + [micron 5.44]}]
+        set gated {}
+        foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {![$load isOutputSignal]} {
+                lappend gated $load
+            }
+        }
+        lassign [clear_of_macros {*}[lmap value [center_of $gated] {expr {round($value)}}]] x y
     }
     $gate setLocation [expr {int($x)}] [expr {int($y)}]
 }
@@ -382,11 +393,14 @@ foreach tap [lsort [array names count]] {
     puts [format "tap %-13s %5d free sinks" $tap $count($tap)]
 }
 
-# LANE TAP COPIES
-# The free sinks of a lane tap are split the same way, each cluster with a
-# clock buffer of its own at its centre on the lane's branch net.
+# TAP COPIES
+# The free sinks of a tap are split the same way, each cluster with a clock
+# buffer of its own at its centre on the tap's branch net. Behind synthesis's
+# gates a register arrives a gate delay late, so the trees below the shared
+# taps are kept shallow by more copies.
 foreach tap [dict keys $taps] {
-    if {![string match lane_* $tap] || $TAP_COPIES < 2} {
+    set copies [expr {[string match lane_* $tap] ? $TAP_COPIES : $SHARED_TAP_COPIES}]
+    if {$copies < 2} {
         continue
     }
     set net [dict get $tap_nets $tap]
@@ -397,7 +411,7 @@ foreach tap [dict keys $taps] {
         }
     }
     set index 0
-    foreach cluster [split_sinks $members $TAP_COPIES] {
+    foreach cluster [split_sinks $members $copies] {
         lassign $cluster center group
         if {[llength $group] == 0} {
             continue
@@ -422,6 +436,51 @@ foreach tap [dict keys $taps] {
     }
 }
 
+# GATE TAPS
+# A register behind one of synthesis's gates arrives a gate delay after the
+# gate. The gates of each tap are split into clusters, and each cluster gets a
+# tap buffer of its own at its centre on the same branch, so that the trees to
+# the gates stay shallow. The balancing below then delays the free registers.
+set gate_taps {}
+foreach tap [dict keys $tap_nets] {
+    set members {}
+    foreach iterm [[dict get $tap_nets $tap] getITerms] {
+        if {![$iterm isOutputSignal] && [string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
+            lappend members $iterm
+        }
+    }
+    if {[llength $members] == 0} {
+        continue
+    }
+    set branch [[[[block] findInst ${CLOCK_PREFIX}_tap_$tap] findITerm A] getNet]
+    set index 0
+    foreach cluster [split_sinks $members [expr {min($GATE_TAP_COPIES, [llength $members])}]] {
+        lassign $cluster center group
+        if {[llength $group] == 0} {
+            continue
+        }
+        set name ${tap}_gates_$index
+        set point [clear_of_macros {*}[lmap value $center {expr {round($value)}}]]
+        set buffer [add_clock_buffer ${CLOCK_PREFIX}_tap_$name {*}$point]
+        [$buffer findITerm A] connect $branch
+        set net [add_net ${CLOCK_PREFIX}_tap_${name}_output]
+        [$buffer findITerm X] connect $net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend gate_taps $name
+        lappend trunk_cells $buffer
+        puts [format "gate tap %-17s %4d gates at %8.1f %8.1f" $name [llength $group] \
+            [expr {[lindex $point 0] / $dbu}] [expr {[lindex $point 1] / $dbu}]]
+        incr index
+    }
+}
+foreach name $gate_taps {
+    dict set tap_nets $name [[[[block] findInst ${CLOCK_PREFIX}_tap_$name] getFirstOutput] getNet]
+    dict set taps $name {}
+}
+
 # LEGALIZE THE HAND-PLACED CELLS
 foreach inst [concat $trunk_cells $gates] {
     $inst setPlacementStatus PLACED
@@ -444,9 +503,18 @@ set_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
 set_dont_touch [get_nets [lmap net [lrange $trunk_nets 1 end] {$net getName}]]
 
 # TREES BELOW THE TAPS
+# Synthesis's gates are sinks of the gate taps. Their registers spread along the
+# word they hold, so each gate's net gets a tree of its own; driven directly, the
+# wider ones broke the clock slew limit.
 set leaf_nets [lmap net [dict values $tap_nets] {$net getName}]
 foreach gate $gates {
     lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+foreach inst [[block] getInsts] {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]] && ![string match $RTL_GATES [$inst getName]] &&
+        ![string match ${CLOCK_PREFIX}_gate_* [$inst getName]]} {
+        lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
 }
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $CTS_BUFFERS -root_buf $CLOCK_BUFFER \
     -max_skew $CTS_MAX_SKEW -max_slew $CTS_MAX_SLEW -apply_ndr none
@@ -454,39 +522,57 @@ if {[info exists ::env(PNR_HOOKS)]} {
     source $::env(PNR_HOOKS)/cts_tree.tcl
 }
 
-# DELAY ON EARLY TAPS
-# The trees below the taps differ in depth and span, so the taps that come out
-# early get clock buffers in front of them until every tap's latest sink is
-# within a step of the latest of all, as first measured. A count is rounded
-# down, so that no tap ends later than the latest one.
-proc sinks_below {net} {
+# DELAY ON EARLY GATES
+# Behind each of synthesis's gates lies a tree of its own, and these differ by
+# up to 0.4 ns below one tap. A gate whose registers come early against the
+# latest below the same tap gets clock buffers in front of it, rounded down.
+proc gates_below {net} {
     set found {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             continue
         }
         set inst [$iterm getInst]
-        if {[regexp {__clk(buf|inv)_} [[$inst getMaster] getName]]} {
-            lappend found {*}[sinks_below [[$inst getFirstOutput] getNet]]
-        } else {
-            lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+        set master [[$inst getMaster] getName]
+        if {[string match *sdlclkp* $master]} {
+            lappend found $inst
+        } elseif {[regexp {__clk(buf|inv)_} $master]} {
+            lappend found {*}[gates_below [[$inst getFirstOutput] getNet]]
         }
     }
     return $found
 }
 
-proc latest_below {root} {
-    set latest 0.0
-    foreach name [sinks_below [[$root getFirstOutput] getNet]] {
-        set arrival [get_property [get_pins $name] arrival_max_rise]
-        if {[string is double -strict $arrival]} {
-            set latest [expr {max($latest, $arrival)}]
+estimate_parasitics -placement
+set gate_delays {}
+foreach tap [dict keys $taps] {
+    set below [gates_below [[[[block] findInst ${CLOCK_PREFIX}_tap_$tap] getFirstOutput] getNet]]
+    if {[llength $below] < 2} {
+        continue
+    }
+    set latest [dict create]
+    foreach gate $below {
+        dict set latest $gate [clock_latest $gate]
+    }
+    set top [tcl::mathfunc::max {*}[dict values $latest]]
+    set added 0
+    foreach gate $below {
+        for {set index 0} {$index < int(($top - [dict get $latest $gate]) / $DELAY_STEP)} {incr index} {
+            lappend gate_delays [add_clock_delay $gate]
+            incr added
         }
     }
-    return $latest
+    puts [format "tap %-20s %3d gates, latest %.3f ns, %d delay buffers" $tap [llength $below] $top $added]
 }
+detailed_placement
 
-set delay_master [[ord::get_db] findMaster $DELAY_BUFFER]
+# DELAY ON EARLY TAPS
+# The trees below the taps differ in depth and span, so the taps that come out
+# early get clock buffers in front of them until every tap's latest sink is
+# within a step of the latest of all, as first measured. A count is rounded
+# down, so that no tap ends later than the latest one. Placement estimates read
+# the latest roots late against the routed design, and chains of delay buffers
+# early, so the target is trimmed by a measured amount.
 set roots [concat [lmap tap [dict keys $taps] {[block] findInst ${CLOCK_PREFIX}_tap_$tap}] $gates]
 set delay_cells {}
 unset_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
@@ -495,32 +581,18 @@ for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     set latest [dict create]
     foreach root $roots {
-        dict set latest $root [latest_below $root]
+        dict set latest $root [clock_latest $root]
     }
     if {$round == 0} {
-        set target [tcl::mathfunc::max {*}[dict values $latest]]
+        set target [expr {[tcl::mathfunc::max {*}[dict values $latest]] - $CLOCK_TARGET_TRIM}]
     }
     set added 0
     foreach root $roots {
         set delays [expr {int(($target - [dict get $latest $root]) / $DELAY_STEP)}]
         puts [format "round %d: %-45s latest %.3f ns, %d delay buffers" $round [$root getName] \
             [dict get $latest $root] $delays]
-        set input [expr {[string match *sdlclkp* [[$root getMaster] getName]] ? "CLK" : "A"}]
         for {set index 0} {$index < $delays} {incr index} {
-            set iterm [$root findITerm $input]
-            set net [$iterm getNet]
-            set name ${CLOCK_PREFIX}_delay_[llength $delay_cells]
-            set cell [odb::dbInst_create [block] $delay_master $name]
-            lassign [$root getLocation] x y
-            $cell setLocation $x [expr {$y - [$delay_master getHeight]}]
-            $cell setPlacementStatus PLACED
-            [$cell findITerm A] connect $net
-            $iterm disconnect
-            set output [add_net ${name}_output]
-            $output setSigType CLOCK
-            [$cell findITerm X] connect $output
-            $iterm connect $output
-            lappend delay_cells $cell
+            lappend delay_cells [add_clock_delay $root]
             incr added
         }
     }
@@ -529,7 +601,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     detailed_placement
 }
-set_dont_touch [get_cells [lmap inst [concat $trunk_cells $delay_cells] {$inst getName}]]
+set_dont_touch [get_cells [lmap inst [concat $trunk_cells $gate_delays $delay_cells] {$inst getName}]]
 set_dont_touch [get_nets [lmap net [lrange $trunk_nets 1 end] {$net getName}]]
 
 # CONSTRAINTS AFTER THE TREE

@@ -118,6 +118,9 @@ def snap(value, step, offset=0.0, how=round):
 
 
 def outline(cells, macros, settings, sizes):
+    if settings.get("CORE_SIZE"):
+        width, height = (float(value) for value in settings["CORE_SIZE"].split())
+        return width, height
     utilization = number(settings, "CORE_UTILIZATION") / 100
     aspect = number(settings, "CORE_ASPECT")
     core = (cells + macros) / utilization

@@ -75,6 +75,25 @@ foreach inst [[block] getInsts] {
 set count [llength $flops]
 puts "scan flops: $count"
 
+# CLOCK GATES OF SYNTHESIS
+# Synthesis ties their test enable low. It joins the scan enable tree here, as the
+# RTL's gates have it, so that shift clocks every register behind them.
+set tied_gates {}
+foreach inst [[block] getInsts] {
+    set sce [$inst findITerm SCE]
+    if {$sce eq "NULL" || [[$inst getMaster] findMTerm SCD] ne "NULL" || [$sce getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$sce getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match *conb* [[[$iterm getInst] getMaster] getName]]} {
+            $sce disconnect
+            lappend tied_gates [concat [list $inst] [center $inst]]
+            break
+        }
+    }
+}
+puts "clock gates joined to scan enable: [llength $tied_gates]"
+
 # CHAINS BY LOCATION
 # The flops are taken in the order of a Hilbert curve over the die, so that
 # neighbours in a chain are neighbours on the die, and the curve is cut into
@@ -175,7 +194,7 @@ foreach inst [[block] getInsts] {
 }
 
 # SCAN ENABLE TREE
-set items [lmap flop $flops {
+set items [lmap flop [concat $flops $tied_gates] {
     list [[lindex $flop 0] findITerm SCE] [lindex $flop 1] [lindex $flop 2]
 }]
 set level 0

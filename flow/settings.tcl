@@ -1,6 +1,9 @@
 # FLOORPLAN
 set CORE_UTILIZATION   45.0        ;# cells, taps and macros over the core, percent
 set CORE_ASPECT        2.0         ;# width over height, long side north
+# The outline was fixed at RTL freeze from the measured area, at 45% utilization. It stays
+# for the top level whatever later synthesis settings do to the cell area.
+set CORE_SIZE          {3610.08 1806.08}
 set DIE_MARGIN_X       20.24       ;# 44 sites
 set DIE_MARGIN_Y       19.04       ;# 7 rows
 set SITE               unithd
@@ -74,20 +77,26 @@ set PORT_BUFFER_OUTPUT sky130_fd_sc_hd__buf_4
 
 # CLOCK TREE
 set CLOCK_PREFIX       clock
+set RTL_GATES          {*.u_cell}  ;# the RTL's clock gates; synthesis's own are sinks of the tree
 set CLOCK_BUFFER       sky130_fd_sc_hd__clkbuf_16
 set CLOCK_INVERTER     sky130_fd_sc_hd__clkinv_16
 set TRUNK_INVERTERS    3           ;# from the pin, each driving an equal piece of the way to the centre
-set BRANCH_INVERTERS   1           ;# after the buffer at the centre, the same count on every branch
+set BRANCH_BUFFERS     0           ;# at the centre, ahead of the branch inverters
+set BRANCH_INVERTERS   1           ;# the same count on every branch
 set WEST_BRANCH_AFTER  2           ;# trunk inverters ahead of the west lane branches
 set GATE_COPIES        5           ;# clusters of a lane's gated registers, one gate copy each
+set OTHER_GATE_COPIES  3           ;# the same for the rotator's read gate
 set TAP_COPIES         3           ;# clusters of a lane tap's free sinks, one tap buffer each
+set SHARED_TAP_COPIES  3           ;# the same for the cluster and band taps
+set GATE_TAP_COPIES    3           ;# clusters of the synthesis gates of each tap, one tap buffer each
 set TAP_CLEARANCE      12.0        ;# tap and branch buffers kept this far from a macro
-set CTS_MAX_SKEW       0.25        ;# below the taps, at ss
+set CTS_MAX_SKEW       0.15        ;# below the taps, at ss
 set CTS_MAX_SLEW       0.18        ;# at register clock pins, at ss, so that tt stays under 150 ps
 set CTS_BUFFERS        {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set TRUNK_RULE_LAYERS  met3:met4
 set DELAY_BUFFER       sky130_fd_sc_hd__clkbuf_2
 set DELAY_STEP         0.20        ;# ns a delay buffer adds in front of a tap, at ss
+set CLOCK_TARGET_TRIM  0.10        ;# ns taken off the balance target: the latest root read 0.16 ns late on estimates
 
 # TIMING REPAIR
 set HOLD_MARGIN        0.08        ;# the flow's extraction reads hold about 0.03 ns above sign-off's at ff
