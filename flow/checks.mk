@@ -67,3 +67,26 @@ check-port-budgets: $(PNR_DIR)/$(TOP).stamp
 
 check-sram-antenna: $(KIT_DIR)/.stamp
 	$(PYTHON) scripts/sram_gate_area.py $(SRAM_KIT)/spice/$(SRAM_NAME).spice --top $(SRAM_NAME) --lef $(SRAM_LEF)
+
+# STAGE POWER
+# Power of a layout stage on the workload's activity, at the typical corner in functional mode.
+# The stage's own netlist is taken where the flow wrote one, else one is written from its layout.
+# The simulator command ends with its option for the activity file, whose path the script appends.
+POWER_STAGE    ?= 4_1_cts
+POWER_SIM_RUN  ?=
+POWER_WORKLOAD := +test=workload +case=workload
+POWER_SRAM_MW  := 6.0
+POWER_NETLIST  ?= $(wildcard $(PNR_DIR)/$(POWER_STAGE).v)
+POWER_SPEF     ?= $(if $(filter $(TOP),$(POWER_STAGE)),$(HANDOFF_DIR)/$(TOP)_tt_025C_1v80.spef)
+POWER_OPTIONS  ?=
+
+.PHONY: power-report
+
+power-report: $(PNR_DIR)/$(POWER_STAGE).stamp $(KIT_DIR)/.stamp $(if $(POWER_SPEF),$(HANDOFF_DIR)/.stamp)
+	$(PYTHON) scripts/stage_power.py --def $(PNR_DIR)/$(POWER_STAGE).def \
+	    $(if $(POWER_NETLIST),--netlist $(POWER_NETLIST)) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+	    --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) --lib $(SC_LIB_TYP) $(SRAM_LIB) \
+	    --sdc $(MODE_SDC_func) --platform $(PLATFORM_DIR) --sram $(SRAM_NAME) --sram-extra-mw $(POWER_SRAM_MW) \
+	    --models $(SC_DIR)/verilog --sram-model tb/$(SRAM_NAME).v --bench tb/$(BENCH_TOP).sv --bench-top $(BENCH_TOP) \
+	    --plusargs "$(POWER_WORKLOAD)" --period-ns $(BENCH_PERIOD_NS) --simulator "$(POWER_SIM_RUN)" \
+	    --out $(CHECKS_DIR)/power-$(POWER_STAGE) $(POWER_OPTIONS)

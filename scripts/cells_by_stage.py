@@ -33,7 +33,7 @@ RULES = [
     (r"scan_(in|out)_buffer_\d+", r".*", r".*", "port buffers", "scan ports"),
     (r"scan_en_buffer_\d+_\d+", r".*", r".*", "scan enable tree", "tree buffers"),
     (r"clock_(trunk|branch|tap)_.*", r".*", r".*", "clock tree", "trunk, branch and tap buffers"),
-    (r"clock_gate_lane_\d+_\d+", r".*", r".*", "clock tree", "gate copies"),
+    (r"clock_gate_\w+_\d+", r".*", r".*", "clock tree", "gate copies"),
     (r"clock_delay_\d+", r".*", r".*", "clock tree", "delay buffers"),
     (r"clkbuf_.*|clkload\d+", r".*", r".*", "clock tree", "tree builder buffers"),
     (r"hold\d+", r".*", r".*", "hold buffers", "hold"),
@@ -328,7 +328,7 @@ def clock_root(net, nets, cells, pins):
         driver = driver_of(net, nets)
         if driver is None:
             return "port clk"
-        if re.match(r"clock_tap_|clock_gate_lane_|.*u_clock_gate\.u_cell|.*u_read_gate\.u_cell", driver):
+        if re.match(r"clock_tap_|clock_gate_|.*u_clock_gate\.u_cell|.*u_read_gate\.u_cell", driver):
             return driver
         net = pins[driver].get("A") or pins[driver].get("CLK")
         if net is None:

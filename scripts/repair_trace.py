@@ -13,7 +13,7 @@ FLOW_NAMES = [
     ("port buffer", re.compile(r"(input|output)\d+$")),
     ("scan port buffer", re.compile(r"scan_(in|out)_buffer_\d+$")),
     ("planned scan enable", re.compile(r"scan_en_buffer_\d+_\d+$")),
-    ("clock", re.compile(r"clock_(trunk|branch|tap|delay|gate_lane)_.*|clkbuf_.*|clkload\d+")),
+    ("clock", re.compile(r"clock_(trunk|branch|tap|delay|gate)_.*|clkbuf_.*|clkload\d+")),
 ]
 REPAIR_NAME = re.compile(r"(rebuffer|load_slew|max_cap|max_length|fanout|wire|hold|split|remap|clone|gate_clone"
                          r"|antbuf|antload)\d+$")
