@@ -99,7 +99,7 @@ set DELAY_STEP         0.20        ;# ns a delay buffer adds in front of a tap, 
 set CLOCK_TARGET_TRIM  0.10        ;# ns taken off the balance target: the latest root read 0.16 ns late on estimates
 
 # TIMING REPAIR
-set HOLD_MARGIN        0.08        ;# the flow's extraction reads hold about 0.03 ns above sign-off's at ff
+set HOLD_MARGIN        0.15        ;# the flow's estimates read hold up to 0.1 ns above sign-off's at ff between taps
 set SETUP_MARGIN       0.35        ;# on global routes, which read about 0.1 ns under sign-off
 set SLEW_MARGIN        10          ;# percent of the SDC's max transition, on the flow's estimates
 set CAP_MARGIN         10          ;# percent of each capacitance limit; the routed design is repaired again
