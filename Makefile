@@ -43,9 +43,9 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 # breaks npc.2 (67 markers on the first routed layout, every one beside an and2_0).
 DONT_USE_CELLS := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__*edf* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__and2_0
 
-# Storage that loads in under 5% of the workload's cycles is clock gated by synthesis with the
-# kit's scan clock gate (runs/power_recovery.rst). Each gate costs its registers a gate delay of
-# clock latency, so busier registers keep their hold multiplexers.
+# The five largest groups of storage, each loading in under 5% of the workload's cycles, are clock
+# gated by synthesis with the kit's scan clock gate (runs/power_recovery.rst). A gate costs its
+# registers about 0.7 ns of clock latency at ss, so the rest keep their hold multiplexers.
 CLOCK_GATE_CELL := sky130_fd_sc_hd__sdlclkp_4
 CLOCK_GATED := gen_lane*.u_lane/u_chunk_fifo.entry* gen_lane*.u_lane/u_code_unpacker.word_data* \
 	u_token_queue.entry* u_tile_writer/queue* u_tile_writer/packing*
