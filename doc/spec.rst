@@ -537,16 +537,22 @@ every scan flop are timed at the 40 ns period.
 - Full scan. Every flop is on one of eight chains, from ``scan_in[i]`` to
   ``scan_out[i]``. The chains are stitched by location after global placement,
   and the RTL ties ``scan_out`` to 0. The SRAMs are not scanned.
-- The clock gates are sky130_fd_sc_hd__sdlclkp cells, one per lane and one
-  for the rotator. Each gate's enable is its functional enable or reset, and
-  SCE is ``scan_en``, so every gate is open during shift.
+- The clock gates are sky130_fd_sc_hd__sdlclkp_4 cells. The RTL has one per
+  lane and one for the rotator's read side. Since release 1.2, synthesis adds
+  444 more, one for each enable of up to 16 bits, on the five largest groups
+  of storage that load in under 5% of the workload's cycles: the lanes' chunk
+  FIFO entries and code unpacker words, the token queue entries, and the tile
+  writer's queue and packing registers (5,864 flops). Each gate's enable is its
+  functional enable or reset, and SCE is ``scan_en``, so every gate is open
+  during shift. The layout joins the synthesized gates' SCE to the scan enable
+  tree when it stitches the chains.
 - No timing exception lies inside the clock network.
 
 Floorplan
 ---------
 
-The core is sized from the cells, the tap cells and the macros at 45%
-utilization. The plan before synthesis estimated about 36,000 cells with scan
+The core was sized from the cells, the tap cells and the macros at 45%
+utilization, and the outline has stayed at that size since RTL freeze. The plan before synthesis estimated about 36,000 cells with scan
 (0.45 mm2). The first synthesis at LANES = 4 measured 47,286 cells, and the
 table below uses that netlist, frozen at RTL freeze.
 
@@ -566,7 +572,8 @@ macro rows and channels below need 3550 x 1775 um, so they fit with 60 um to
 spare in x and 31 um in y. The outline is fixed at RTL freeze, and the
 specification's die area bar of 6,740,000 um2 holds it. Coordinates are in um
 from the core's south-west corner, and the macro positions below scale with
-the outline.
+the outline. Release 1.2's clock-gated netlist (40,570 cells) fills 44.3% of the
+same core after scan stitching.
 
 The sketch is not to scale. The figures on the right give the lower edge of
 each row in um.
@@ -641,12 +648,23 @@ early get delay cells until they match the latest one.
 A lane's gated registers are spread over about a millimetre, so one gate per
 lane would need a deep tree below it. The clock script therefore copies each
 lane's gate once for every cluster of its registers (five copies), places each
-copy at its cluster's centre and feeds it from the lane's tap. The copies share
-the gate's enable and test enable, so the function is that of one gate. The
-free sinks near a lane tap are split the same way among three tap buffers. The
-rotator has one gate at a cluster tap. The trunk and branches are routed on
-met3 and met4 at double width and spacing, and the tree builder works below
-the taps and the gate copies.
+copy at its cluster's centre and feeds it from the lane's branch. The rotator's
+gate gets three copies along the bank columns. The copies share the gate's
+enable and test enable, so the function is that of one gate. The free sinks
+near every tap are split the same way among three tap buffers. The trunk and
+branches are routed on met3 and met4 at double width and spacing, and the tree
+builder works below the taps and the gate copies.
+
+A register behind one of the synthesized gates gets its clock about 0.7 ns
+after the gate at ss (the gate, and one buffer behind it, since a gate's
+registers spread along the word they hold). So the synthesized gates under
+each tap are split into up to three clusters, and each cluster gets a tap
+buffer of its own on the same branch. The trees from these gate taps to the
+gates are shallower than those to free registers. A gate whose registers come
+more than a delay step early against the latest below its tap gets delay
+cells in front of it, and the taps are then balanced as above. Placement
+estimates read the latest roots about 0.16 ns late against the routed design,
+so the balance target is set 0.10 ns below the latest root as estimated.
 
 A spine from west to east with taps along it does not meet the skew limit. A
 tap near the west edge would get the clock about 1.1 ns before one near the
@@ -672,8 +690,11 @@ Sum                                            3.0 ns
 With 5% derate                                 3.15 ns
 =============================================  ========
 
-That leaves about 0.35 ns against the insertion limit. The tree is frozen for
-revision B.
+That leaves about 0.35 ns against the insertion limit. As built in release
+1.2, the routed tree has 1,425 buffers, inverters and delay cells besides the
+gates, an insertion of 3.346 ns and a skew of 0.388 ns at ss (the project's
+clock check). Release 1.2 also holds the insertion at 3.40 ns at most, 100 ps
+under the neighbour's 3.5 ns. The tree is frozen for revision B.
 
 Timing budget
 -------------

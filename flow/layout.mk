@@ -212,8 +212,9 @@ handoff: $(HANDOFF_DIR)/.stamp
 LAYOUT_FINAL = handoff
 
 # CHECKS AND PICTURE
-# The specification's clock limits, in ns, over every sink at every corner and mode
-CLOCK_INSERTION_LIMIT := 3.5
+# The clock limits, in ns, over every sink at every corner and mode. The specification allows an
+# insertion of 3.5 ns; since release 1.2 the block keeps 100 ps under the neighbour's 3.5 ns.
+CLOCK_INSERTION_LIMIT := 3.40
 CLOCK_SKEW_LIMIT      := 0.6
 CLOCK_CHECK_OPTIONS   ?=
 
