@@ -14,6 +14,10 @@ What the top level provides
   scan shift, entering on the west edge. The block's insertion delay from the
   pin is at most 3.5 ns at the slow corner and its skew at most 0.6 ns, which
   the neighbour's budgets assume (the specification, section Clock tree).
+  Since release 1.2 the block holds the insertion at 3.40 ns, and as built
+  it is 3.346 ns with a skew of 0.388 ns. The views carry the clock latency
+  to every register and SRAM clock pin, so the top level balances against
+  them rather than against these figures.
 - ``rst_n``, asynchronous and active low, held low for at least four rising
   edges of ``clk``. In test mode it is synchronous data from the tester.
 - ``test_mode`` and ``scan_en`` held at 0 in functional mode.
@@ -44,6 +48,18 @@ scan_*, test_mode, rst_n    25% of the period   25% of the period
 
 Inputs are assumed driven by a sky130_fd_sc_hd__buf_4 and outputs loaded with
 10 fF.
+
+Clock gates
+-----------
+
+The block gates its own clock, and nothing outside needs to know it beyond
+holding ``scan_en`` at 0 in functional mode. The RTL's gates cover the lanes'
+pipelines and the rotator's read side; since release 1.2, 444 gates from
+synthesis cover the lanes' chunk FIFO entries and code unpacker words, the
+token queue entries and the tile writer's queue and packing registers. Every
+gate is a sky130_fd_sc_hd__sdlclkp_4 with its test enable on ``scan_en``, so
+that all 13,543 flops shift in scan. The clock tree is laid out in the
+specification, section Clock tree.
 
 Pins
 ----
