@@ -31,10 +31,18 @@ Wide-bus budgets            revision B SDCs at 6.4 ns, and revision A's at     `
 SRAM antenna gate area      the run-time LEF with 0.7 um2 on every input, and   ``FAIL ... gate area above the netlist's on 59
                             the kit's LEF, which has none                      inputs``, and ``FAIL ... no ANTENNAGATEAREA on 59
                                                                                inputs``
+Power breakdown             sign-off's per-instance table cut at 5 MB, and an  ``instances_cut.tsv:54138: 5 fields``, and
+                            activity file with one garbled line                ``activity_bad.tcl:219874: unread line``
+Stage power                 a netlist without one antenna diode, a netlist     ``53983 cells in the layout, 53982 in the
+                            without buffer _3587_, an activity file cut to a   netlist``; ``simulation failed (exit status 1)``;
+                            quarter of its nets, no simulator command          ``only 25.03 % of pins got activity, under 95 %``;
+                                                                               ``no simulator command for activity``
 ==========================  =================================================  ==================================================
 
 Each run exits with status 1 (2 for the scan check's fault copies and the
-flow stages), and the clean inputs pass. The last five rows were made on
-earlier layouts (the SRAM slew check on that of 5e7ca68, the guards
+flow stages), and the clean inputs pass. The later rows were made on
+other layouts (the SRAM slew check on that of 5e7ca68, the guards
 on trial layouts of commit e3d00cf, the budget check on the revision B
-layout of 8712f4e).
+layout of 8712f4e, the two power scripts on release 1.1's revision A). The
+wide-bus budget check left the project in release 1.1.1, when sign-off took
+over that check (runs/revb_port_budgets.rst).
