@@ -35,3 +35,9 @@ signoff_release_11,2026-12-26,61e2bbf,sign-off,0.514,0.0,0.034,0,0,654474,53975,
 signoff_release_11_revb,2026-12-26,61e2bbf,sign-off,0.514,0.0,0.038,0,0,657237,54159,same run: SIGNOFF PASS tile_engine-revb 31 passed; eco_cells 276; port budget item open on a fault of the command; runs/signoff_release_11.rst
 signoff_release_111,2026-12-26,d3a80c7,sign-off,0.514,0.0,0.034,0,0,654474,53975,make signoff --release from a fresh clone: SIGNOFF PASS tile_engine 30 passed; DEFs equal to release 1.1; runs/signoff_release_111.rst
 signoff_release_111_revb,2026-12-26,d3a80c7,sign-off,0.514,0.0,0.038,0,0,657237,54159,same run: SIGNOFF PASS tile_engine-revb 31 passed on its own locked limits; eco_cells 276; runs/signoff_release_111.rst
+power_gate_all,2026-12-26,ddadd97 with uncommitted synthesis and flow,global route,-0.809,-2.280,0.073,,,,,every enabled register gated by synthesis (582 gates on 7492 bits; 39119 synthesized cells); cluster taps latest 4.35 ns on placement estimates; global-route power 136.55 mW; not routed; runs/power_recovery.rst
+power_gate_taps,2026-12-26,ddadd97 with uncommitted synthesis and flow,routed,0.567,0.0,0.079,,,,,five storage groups gated (444 gates); gate taps and copies; insertion 3.421 ns and skew 0.584 ns at ss on the routed design; global-route power 143.34 mW with the gate taps alone; runs/power_recovery.rst
+power_gate_delays,2026-12-26,fee175d with uncommitted hold margin,sign-off partial,0.643,0.0,0.0009,0,,,,delay in front of early gates and a trimmed balance target: insertion 3.339 ns skew 0.389 ns; sign-off power 140.13 mW but hold 0.9 ps at ff; runs/power_recovery.rst
+layout_reva_12,2026-12-26,1bd3c8a,GDS and hand-off views,0.676,0.0,0.100,0,0,620763,48707,hold margin 0.15 ns on global routes: insertion 3.346 ns skew 0.388 ns at ss; 22 sign-off checks passed on a partial run; power 140.29 mW; runs/power_recovery.rst
+signoff_reva_record_12,2026-12-26,b3bcd9f,sign-off,0.676,0.0,0.100,0,,620763,48707,--record on every check but lock coverage mutants gatesim equiv rtl drc lvs; power 140.29 mW; runs/power_recovery.rst
+signoff_revb_record_12,2026-12-26,b3bcd9f,sign-off,0.374,0.0,0.100,0,,623531,48892,--record as above with frozen; eco_cells 277; power 140.76 mW; runs/power_recovery.rst

@@ -1,30 +1,30 @@
 name,figure,value
 tile_engine,bench_mpixels_per_s,308.3
-tile_engine,cell_area_um2,654474
+tile_engine,cell_area_um2,620763
 tile_engine,core_area_um2,6.52009e+06
 tile_engine,die_area_um2,6.73222e+06
 tile_engine,excepted_endpoints,6
 tile_engine,exceptions,7
-tile_engine,hold_slack_ns,0.033541
+tile_engine,hold_slack_ns,0.100256
 tile_engine,max_delays_ns,12.5
 tile_engine,period_ns,12.5
-tile_engine,power_mw,162.673
-tile_engine,setup_slack_ns,0.514428
-tile_engine,synth_cells,47286
-tile_engine,timed_endpoints,96397
-tile_engine,wire_length_um,3.06187e+06
+tile_engine,power_mw,140.287
+tile_engine,setup_slack_ns,0.676116
+tile_engine,synth_cells,40570
+tile_engine,timed_endpoints,98181
+tile_engine,wire_length_um,2.88315e+06
 tile_engine-revb,bench_mpixels_per_s,308.3
-tile_engine-revb,cell_area_um2,657237
+tile_engine-revb,cell_area_um2,623531
 tile_engine-revb,core_area_um2,6.52009e+06
 tile_engine-revb,die_area_um2,6.73222e+06
-tile_engine-revb,eco_cells,276
+tile_engine-revb,eco_cells,277
 tile_engine-revb,excepted_endpoints,6
 tile_engine-revb,exceptions,7
-tile_engine-revb,hold_slack_ns,0.038347
+tile_engine-revb,hold_slack_ns,0.100256
 tile_engine-revb,max_delays_ns,12.5
 tile_engine-revb,period_ns,12.5
-tile_engine-revb,power_mw,163.143
-tile_engine-revb,setup_slack_ns,0.514428
-tile_engine-revb,synth_cells,47286
-tile_engine-revb,timed_endpoints,96397
-tile_engine-revb,wire_length_um,3.16827e+06
+tile_engine-revb,power_mw,140.763
+tile_engine-revb,setup_slack_ns,0.3744
+tile_engine-revb,synth_cells,40570
+tile_engine-revb,timed_endpoints,98181
+tile_engine-revb,wire_length_um,2.99114e+06
