@@ -729,8 +729,11 @@ Power
 -----
 
 We assume 6 mW for each active SRAM, 48 mW for all eight. The power of the
-standard cells comes from the activity of the bench's sustained workload and
-has not been measured yet. Static IR drop must stay within 3% on each rail
+standard cells comes from the activity of the bench's sustained workload.
+Sign-off measured 162.7 mW in all for release 1.1 and 140.3 mW for release
+1.2, whose clock gates cut the registers' share from 47.4 to 29.7 mW and the
+clock network's from 24.8 to 20.7 mW (runs/power_recovery.rst). Release 1.2
+holds the block to 152.0 mW. Static IR drop must stay within 3% on each rail
 (VPWR and VGND separately). That is the block's share, since the drop of the
 chip's grid adds to it.
 
