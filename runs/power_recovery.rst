@@ -160,6 +160,12 @@ to 0.58 mW; the clock network's own cells from 24.77 to 19.64 mW. The 444
 synthesized gates draw 1.36 mW with the RTL's, and the 276 delay buffers
 0.96 mW.
 
+Every gate's enable meets its clock gating checks in every mode. Timed with
+the flow's timer on the routed design and the hand-off's extracted
+parasitics, the worst enable is +2.205 ns at ss in func and capture and
++0.462 ns for hold at ff, and the test enables in shift +22.926 ns; sign-off's
+slack check, which counts gating checks, passed at all three corners.
+
 Sign-off on this layout, every check but lock, bench, coverage, mutants,
 frozen, DRC, LVS and record, passed (22 checks; goals failed only because the
 partial run measured no bench figure). The project's equivalence check proved

@@ -41,3 +41,5 @@ power_gate_delays,2026-12-26,fee175d with uncommitted hold margin,sign-off parti
 layout_reva_12,2026-12-26,1bd3c8a,GDS and hand-off views,0.676,0.0,0.100,0,0,620763,48707,hold margin 0.15 ns on global routes: insertion 3.346 ns skew 0.388 ns at ss; 22 sign-off checks passed on a partial run; power 140.29 mW; runs/power_recovery.rst
 signoff_reva_record_12,2026-12-26,b3bcd9f,sign-off,0.676,0.0,0.100,0,,620763,48707,--record on every check but lock coverage mutants gatesim equiv rtl drc lvs; power 140.29 mW; runs/power_recovery.rst
 signoff_revb_record_12,2026-12-26,b3bcd9f,sign-off,0.374,0.0,0.100,0,,623531,48892,--record as above with frozen; eco_cells 277; power 140.76 mW; runs/power_recovery.rst
+signoff_release_12,2026-12-26,c90540e,sign-off,0.676,0.0,0.100,0,0,620763,48707,make signoff --release from a fresh clone: SIGNOFF PASS tile_engine 30 passed; power 140.29 mW; runs/signoff_release_12.rst
+signoff_release_12_revb,2026-12-26,c90540e,sign-off,0.374,0.0,0.100,0,0,623531,48892,same run: SIGNOFF PASS tile_engine-revb 31 passed; eco_cells 277; power 140.76 mW; runs/signoff_release_12.rst
