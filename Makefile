@@ -77,6 +77,7 @@ ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
 include flow/checks.mk
 include flow/eco.mk
+include flow/grade.mk
 endif
 LAYOUT_FINAL ?= place
 

@@ -10,8 +10,11 @@ REVB_SDC      := $(wildcard $(REVB_SDC_DIR)/*)
 ECO_COMMON    := flow/eco_common.tcl $(SRAM_LIB_LAYOUT) $(SC_LIB_FAST) $(REVB_SDC)
 ECO_VARIABLES  = $(REPAIR_LIBS) SDC_FILE=$(REVB_FLOW_SDC) ECO_START=$(ECO_START)
 
-# The inner make for revision B's views sees the ECO's folder as its layout folder.
+# The inner make for revision B's views sees the ECO's folder as its layout folder, and the inner
+# make of another grade sets WITH_REVB to 0.
+WITH_REVB ?= 1
 ifneq ($(PNR_DIR),$(ECO_DIR))
+ifeq ($(WITH_REVB),1)
 $(ECO_DIR)/eco_1_pins.stamp: $(PNR_DIR)/$(TOP).stamp FORCE
 	@mkdir -p $(ECO_DIR)
 	$(call REVB_NUMBERS,$(ECO_DIR))
@@ -34,6 +37,7 @@ eco-route: $(ECO_DIR)/$(TOP).stamp
 
 # The hand-off holds both revisions.
 handoff: revb
+endif
 endif
 
 # VIEWS, CHECKS AND EQUIVALENCE OF REVISION B
