@@ -79,3 +79,28 @@ power-report: $(PNR_DIR)/$(POWER_STAGE).stamp $(KIT_DIR)/.stamp $(if $(POWER_SPE
 	    --models $(SC_DIR)/verilog --sram-model tb/$(SRAM_NAME).v --bench tb/$(BENCH_TOP).sv --bench-top $(BENCH_TOP) \
 	    --plusargs "$(POWER_WORKLOAD)" --period-ns $(BENCH_PERIOD_NS) --simulator "$(POWER_SIM_RUN)" \
 	    --out $(CHECKS_DIR)/power-$(POWER_STAGE) $(POWER_OPTIONS)
+
+# TIMING BY PATH CLASS
+# Setup by class of path in each mode at the slow corner, and hold at the fast corner, on a stage's
+# database: estimated parasitics up to the clock tree, the global routes' after, the flow's extraction
+# once routed. The modes of a stage run side by side.
+CLASS_STAGES ?= 3_1_place_detail 4_1_cts 5_1_global_route $(TOP)
+CLASS_MODES  ?= func capture shift
+CLASS_DIR    ?= $(PNR_DIR)/classes
+
+.PHONY: timing-classes
+
+timing-classes:
+	@mkdir -p $(CLASS_DIR)
+	@for stage in $(CLASS_STAGES); do \
+	    case $$stage in 5_1_global_route) parasitics=global_routing;; $(TOP)) parasitics=$(FINAL_SPEF);; *) parasitics=placement;; esac; \
+	    $(foreach mode,$(CLASS_MODES),rm -f $(CLASS_DIR)/$${stage}_$(mode).rpt; \
+	    RESULTS_DIR=$(PNR_DIR) CLASS_STAGE=$$stage SDC_FILE=$(MODE_SDC_$(mode)) CLASS_PARASITICS=$$parasitics \
+	        CLASS_OUT=$(CLASS_DIR)/$${stage}_$(mode).rpt $(REPAIR_LIBS) \
+	        $(PNR_RUN_AT) 4 flow/report_classes.tcl > $(CLASS_DIR)/$${stage}_$(mode).log 2>&1 &) \
+	    wait; \
+	    for mode in $(CLASS_MODES); do \
+	        [ -s $(CLASS_DIR)/$${stage}_$$mode.rpt ] || { tail -n 20 $(CLASS_DIR)/$${stage}_$$mode.log; exit 1; }; \
+	        echo "== $$stage, $$mode"; cat $(CLASS_DIR)/$${stage}_$$mode.rpt; \
+	    done; \
+	done
