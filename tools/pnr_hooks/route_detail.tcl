@@ -10,7 +10,14 @@ foreach inst [[ord::get_db_block] getInsts] {
         odb::dbInst_destroy $inst
     }
 }
-repair_routed_timing -extract_args [list -ext_model_file $::SIGNOFF_RC_SLOW] -skip_hold \
+# Hold is repaired here too where the configuration sets a routed hold margin; the extraction is the
+# slow corner's, against which the fast corner's hold read 10 ps above sign-off's on the 85 MHz grade.
+if {$::ROUTED_HOLD_MARGIN eq ""} {
+    set hold_options -skip_hold
+} else {
+    set hold_options [list -hold_margin $::ROUTED_HOLD_MARGIN]
+}
+repair_routed_timing -extract_args [list -ext_model_file $::SIGNOFF_RC_SLOW] {*}$hold_options \
     -design_args [list -slew_margin 5 -cap_margin 5]
 filler_placement $spare
 connect_supplies
