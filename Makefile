@@ -163,7 +163,7 @@ $(EQUIV_STAMP): $(SYNTH_DIR)/.stamp FORCE
 # CONTINUOUS INTEGRATION
 CI_DIR := $(BUILD)/signoff
 CI_CHECKS := lock,design,bench,mutants,coverage
-CI_STEPS := ci-signoff place-global ci-equivalence ci-early check-floorplan scan-sim reset-xcheck
+CI_STEPS := ci-signoff place-global ci-equivalence ci-early check-floorplan scan-sim reset-xcheck ci-grade-lock ci-grade-early
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(CI_DIR)/ci
@@ -173,6 +173,14 @@ ci-equivalence: place-global
 
 ci-early: place-global
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+
+# The 85 MHz grade: its locked limits, and its flow through global placement checked early.
+ci-grade-lock:
+	signoff run signoff/$(TOP)_85mhz.toml --only lock --out $(CI_DIR)/ci_85mhz_lock
+
+ci-grade-early:
+	$(GRADE_MAKE) place-global
+	signoff run signoff/$(TOP)_85mhz.toml --early $(GRADE_PNR_DIR)/2_2_scan_stitch.def --out $(CI_DIR)/ci_85mhz_early
 
 # Every step runs, so that one landing shows all that fails.
 ci:
@@ -186,9 +194,9 @@ ci:
 	[ $$failed -eq 0 ]
 
 # SIGN-OFF
-all: lint bench synth $(LAYOUT_FINAL) equivalence revb revb-equivalence
+all: lint bench synth $(LAYOUT_FINAL) equivalence revb revb-equivalence grade grade-equivalence
 
-# Both revisions are signed off, each followed by the project's own checks,
+# Both revisions and the 85 MHz grade are signed off, each followed by the project's own checks,
 # and every step runs even when another fails.
 SIGNOFF_SCRIPTS := check-floorplan check-clock check-sram-slew check-sram-antenna scan-sim reset-xcheck
 SIGNOFF_OPTIONS ?=
@@ -202,4 +210,6 @@ signoff: all
 	done; \
 	signoff run signoff/$(TOP)_revb.toml --out $(CI_DIR)/$(TOP)_revb $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory revb-checks || status=1; \
+	signoff run signoff/$(TOP)_85mhz.toml --out $(CI_DIR)/$(TOP)_85mhz $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
 	exit $$status

@@ -68,6 +68,7 @@ POWER_SRAM_MW  := 6.0
 POWER_NETLIST  ?= $(wildcard $(PNR_DIR)/$(POWER_STAGE).v)
 POWER_SPEF     ?= $(if $(filter $(TOP),$(POWER_STAGE)),$(HANDOFF_DIR)/$(TOP)_tt_025C_1v80.spef)
 POWER_OPTIONS  ?=
+POWER_PERIOD_NS ?= $(BENCH_PERIOD_NS)
 
 .PHONY: power-report
 
@@ -77,7 +78,7 @@ power-report: $(PNR_DIR)/$(POWER_STAGE).stamp $(KIT_DIR)/.stamp $(if $(POWER_SPE
 	    --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) --lib $(SC_LIB_TYP) $(SRAM_LIB) \
 	    --sdc $(MODE_SDC_func) --platform $(PLATFORM_DIR) --sram $(SRAM_NAME) --sram-extra-mw $(POWER_SRAM_MW) \
 	    --models $(SC_DIR)/verilog --sram-model tb/$(SRAM_NAME).v --bench tb/$(BENCH_TOP).sv --bench-top $(BENCH_TOP) \
-	    --plusargs "$(POWER_WORKLOAD)" --period-ns $(BENCH_PERIOD_NS) --simulator "$(POWER_SIM_RUN)" \
+	    --plusargs "$(POWER_WORKLOAD)" --period-ns $(POWER_PERIOD_NS) --simulator "$(POWER_SIM_RUN)" \
 	    --out $(CHECKS_DIR)/power-$(POWER_STAGE) $(POWER_OPTIONS)
 
 # TIMING BY PATH CLASS

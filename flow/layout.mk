@@ -30,19 +30,22 @@ export SDC_FILE        = $(FLOW_SDC)
 export NETLIST         = $(SYNTH_NETLIST)
 export BASE_RESULTS_DIR = $(PNR_DIR)
 
+# Settings of a configuration's own, as VARIABLE=VALUE for each stage; they join the stages' hashes.
+FLOW_KNOBS ?=
+
 # A constraint that matches nothing is only a warning to the timer.
 UNMATCHED := \[WARNING STA-0(36[0-9]|471)\]
 
 # $(call pnr_stage,NAME,SCRIPT,INPUTS,RESULTS,STAMP BEFORE,VARIABLES)
 define pnr_stage
 	@mkdir -p $(4)
-	@hash=$$( { cat $(2) $(FLOW_COMMON) $(3) $(5); echo "$(LIB_FILES) $(ADDITIONAL_LEFS) $(SDC_FILE) $(6)"; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { cat $(2) $(FLOW_COMMON) $(3) $(5); echo "$(LIB_FILES) $(ADDITIONAL_LEFS) $(SDC_FILE) $(6)$(if $(FLOW_KNOBS), $(FLOW_KNOBS))"; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(4)/$(1).odb ] && [ "$$(cat $(4)/$(1).stamp 2>/dev/null)" = "$$hash" ]; then \
 	    echo "$(1): up to date"; \
 	else \
 	    rm -f $(4)/$(1).stamp; \
 	    echo "$(1): running $(2)"; \
-	    if ! RESULTS_DIR=$(4) $(6) $(PNR_RUN) $(2) > $(4)/$(1).log 2>&1; then \
+	    if ! RESULTS_DIR=$(4) $(6) $(FLOW_KNOBS) $(PNR_RUN) $(2) > $(4)/$(1).log 2>&1; then \
 	        tail -n 30 $(4)/$(1).log; echo "$(1): failed, see $(4)/$(1).log"; exit 1; \
 	    fi; \
 	    if grep -E '$(UNMATCHED)' $(4)/$(1).log; then \

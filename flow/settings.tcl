@@ -100,6 +100,14 @@ set CLOCK_TARGET_TRIM  0.10        ;# ns taken off the balance target: the lates
 
 # TIMING REPAIR
 set HOLD_MARGIN        0.15        ;# the flow's estimates read hold up to 0.1 ns above sign-off's at ff between taps
+set ROUTED_HOLD_MARGIN {}          ;# hold repaired again once routed, on sign-off's slow extraction; empty: not there
+# A configuration may set its own hold margins (runs/speed_grade_85mhz.rst): FLOW_HOLD_MARGIN for the
+# repairs on estimates and global routes, FLOW_ROUTED_HOLD_MARGIN for the routed design.
+foreach {name variable} {HOLD_MARGIN FLOW_HOLD_MARGIN ROUTED_HOLD_MARGIN FLOW_ROUTED_HOLD_MARGIN} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        set $name $::env($variable)
+    }
+}
 set SETUP_MARGIN       0.35        ;# on global routes, which read about 0.1 ns under sign-off
 set SLEW_MARGIN        10          ;# percent of the SDC's max transition, on the flow's estimates
 set CAP_MARGIN         10          ;# percent of each capacitance limit; the routed design is repaired again

@@ -49,7 +49,8 @@ modes = ["shift", "capture"]
 reason = "in test mode reset_sync is bypassed and the tester drives rst_n as synchronous data, timed by its input delays"
 
 [power]
-workload = "test=workload,case=workload"
+# The bench states its clock at 12.5 ns; the workload runs it at the grade's period.
+workload = "+test=workload +case=workload +period_ns=11.765"
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
