@@ -79,22 +79,39 @@ the limit.
 Cells
 -----
 
-=====================================  =====  ================================
-Change                                 Count  Kind
-=====================================  =====  ================================
-Cells added                            184    sky130_fd_sc_hd__buf_8 repeaters
-Cells moved                            92     ``out_*`` port buffers
-Cells resized                          0
-Cells removed (logic)                  0
-Fill taken out                         276    269 decap_12, 7 decap_8
-Fill put back                          267    fill and decap in the gaps
-Nets rerouted (ECO's count)            368
-Clock tree cells, before and after     916    0 changed
-=====================================  =====  ================================
+The first column is the build of commit 8712f4e that the rest of this record
+describes. The second is release 1.2 (commit c90540e), rebuilt by the same
+ECO script on release 1.2's revision A: the ECO's own log of that build
+(``build/pnr_eco/eco_2_buffers.log`` and ``eco_3_route.log``) and sign-off's
+frozen check in release 1.2's record run. The ECO script counts the cells that
+it adds; the routed repair after it added one buffer for a slew limit in
+release 1.2, which sign-off's count includes.
 
-Cells added and moved come to 276 of the 1,200 that the specification allows.
-Sign-off's frozen check, with revision A's routed DEF as its start and the
-``out_*`` pins excepted, read in ``build/signoff/revb_record``::
+=====================================  ==============  ==============  ================================
+Change                                 8712f4e         Release 1.2     Kind
+=====================================  ==============  ==============  ================================
+Cells added, the ECO script's count    184             184             sky130_fd_sc_hd__buf_8 repeaters
+Cells added by the routed repair       0               1               a buffer for a slew limit
+Cells added, sign-off's count          184             185
+Cells moved                            92              92              ``out_*`` port buffers
+Cells resized                          0               0
+Cells removed (logic)                  0               0
+Fill taken out                         276             276             decap and fill under new cells
+Fill put back                          267             271             fill and decap in the gaps
+Nets rerouted (ECO's count)            368             368
+Nets rerouted (sign-off's count)       378             393
+Clock tree cells, before and after     916             1,874           0 changed
+=====================================  ==============  ==============  ================================
+
+Release 1.2's clock tree is larger than that of 8712f4e since it carries the
+synthesis clock gates' taps, copies of the RTL's gates and of the shared taps,
+and delay cells in front of early gates (runs/power_recovery.rst). Its ECO
+cells come to 185 + 92 = 277 of the 1,200 that the specification allows.
+
+For 8712f4e, cells added and moved come to 276 of the 1,200 that the
+specification allows. Sign-off's frozen check of that build, with revision
+A's routed DEF as its start and the ``out_*`` pins excepted, read in
+``build/signoff/revb_record``::
 
   PASS  frozen       5 of 5 items passed
           pass clock_tree: 0 changes
@@ -106,9 +123,10 @@ Sign-off's frozen check, with revision A's routed DEF as its start and the
   figures: cells_added=184 cells_removed=0 cells_resized=0 cells_moved=92 nets_rerouted=378
   PASS  goals: eco_cells 276 (at most 1200)
 
-Its count of rerouted nets (378) is ten higher than the ECO's own (368). The
-router may change neighbouring wires while it routes the touched nets, but
-the ten were not looked into.
+In that build, its count of rerouted nets (378) is ten higher than the ECO's
+own (368); in release 1.2 it is 25 higher (393). The router may change
+neighbouring wires while it routes the touched nets, but those nets were not
+looked into.
 
 Equivalence
 -----------

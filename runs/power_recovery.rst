@@ -172,7 +172,8 @@ partial run measured no bench figure). The project's equivalence check proved
 the placed netlist equal to the RTL and revision B's netlist equal to it
 register by register; the floorplan, clock, SRAM slew, SRAM antenna, scan
 shift and reset checks passed. Revision B, rebuilt by its unchanged ECO
-script, added 184 cells and moved 92.
+script, added 185 cells by sign-off's count (184 by the ECO script's own count
+and one buffer from the routed repair's slew fix) and moved 92.
 
 Open and not done
 -----------------
