@@ -200,6 +200,10 @@ def main():
                 if gate is not None and is_register(cell):
                     gated.add(inst)
                 continue
+            if cell.startswith("sky130_fd_sc_hd__diode"):
+                # An antenna diode on a clock net is a load of the network, with leakage alone.
+                clock_cells[inst] = "antenna diodes"
+                continue
             if not CLOCK_CELL.search(cell):
                 fail(f"{inst} ({cell}) on the clock network is neither a clock cell nor a sink")
             if "sdlclkp" in cell or "dlclkp" in cell:
