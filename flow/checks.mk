@@ -105,3 +105,14 @@ timing-classes:
 	        echo "== $$stage, $$mode"; cat $(CLASS_DIR)/$${stage}_$$mode.rpt; \
 	    done; \
 	done
+
+# CLOCK ROOTS
+# Each balance root's latest sink on placement estimates against the routed parasitics at ss, and
+# the delay cells' delays both ways: the measurement behind the tree step's trim and delay step.
+.PHONY: clock-roots
+
+clock-roots: $(HANDOFF_DIR)/.stamp
+	RESULTS_DIR=$(PNR_DIR) CLOCK_ROOTS_SPEF=$(HANDOFF_DIR)/$(TOP)_ss_100C_1v60.spef \
+	    CLOCK_ROOTS_OUT=$(PNR_DIR)/clock_roots.rpt $(PNR_RUN) flow/report_clock_roots.tcl > $(PNR_DIR)/clock_roots.log 2>&1 || \
+	    { tail -n 20 $(PNR_DIR)/clock_roots.log; exit 1; }
+	tail -n 6 $(PNR_DIR)/clock_roots.rpt
