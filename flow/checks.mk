@@ -116,3 +116,13 @@ clock-roots: $(HANDOFF_DIR)/.stamp
 	    CLOCK_ROOTS_OUT=$(PNR_DIR)/clock_roots.rpt $(PNR_RUN) flow/report_clock_roots.tcl > $(PNR_DIR)/clock_roots.log 2>&1 || \
 	    { tail -n 20 $(PNR_DIR)/clock_roots.log; exit 1; }
 	tail -n 6 $(PNR_DIR)/clock_roots.rpt
+
+# HIGHEST CLOCK
+# The shortest period that the worst setup paths allow at ss, on the hand-off's ss parasitics.
+.PHONY: fmax
+
+fmax: $(HANDOFF_DIR)/.stamp
+	RESULTS_DIR=$(PNR_DIR) SDC_FILE=$(MODE_SDC_func) FMAX_SPEF=$(HANDOFF_DIR)/$(TOP)_ss_100C_1v60.spef \
+	    FMAX_OUT=$(PNR_DIR)/fmax.rpt LIB_FILES="$(SC_LIB_SLOW) $(SRAM_LIB)" $(PNR_RUN) flow/report_fmax.tcl > $(PNR_DIR)/fmax.log 2>&1 || \
+	    { tail -n 20 $(PNR_DIR)/fmax.log; exit 1; }
+	cat $(PNR_DIR)/fmax.rpt

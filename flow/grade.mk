@@ -20,7 +20,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(GRADE_PNR_DIR) WITH_REVB=0 P
     EQUIV_NETLIST=$(GRADE_PNR_DIR)/2_2_scan_stitch.v EQUIV_STAMP=$(BUILD)/equivalence_85mhz/.stamp \
     EQUIV_DIR=$(realpath $(BUILD))/equivalence_85mhz_work
 
-.PHONY: grade grade-place grade-route grade-equivalence grade-checks grade-picture grade-classes grade-clock-roots grade-power
+.PHONY: grade grade-place grade-route grade-equivalence grade-checks grade-picture grade-classes grade-clock-roots grade-fmax grade-power
 
 grade:
 	$(GRADE_MAKE) handoff
@@ -53,6 +53,9 @@ grade-classes:
 
 grade-clock-roots:
 	$(GRADE_MAKE) clock-roots
+
+grade-fmax:
+	$(GRADE_MAKE) fmax
 
 grade-power:
 	$(GRADE_MAKE) power-report
