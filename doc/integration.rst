@@ -10,8 +10,9 @@ specification and the function in the tile engine specification.
 What the top level provides
 ---------------------------
 
-- One clock, ``clk``, at 80 MHz in functional and capture mode and 25 MHz in
-  scan shift, entering on the west edge. The block's insertion delay from the
+- One clock, ``clk``, at 80 MHz in functional and capture mode (85 MHz for
+  the 85 MHz grade, below) and 25 MHz in scan shift, entering on the west
+  edge. The block's insertion delay from the
   pin is at most 3.5 ns at the slow corner and its skew at most 0.6 ns, which
   the neighbour's budgets assume (the specification, section Clock tree).
   Since release 1.2 the block holds the insertion at 3.40 ns, and as built
@@ -147,3 +148,40 @@ runs in three stages under make (``make revb``, folder ``build/pnr_eco``):
 The ECO changes no flip-flop, clock tree cell or SRAM, and the revision A
 database is not changed. To rerun it on a new revision A database, rebuild
 revision A with ``make route`` and then run ``make revb``.
+
+85 MHz grade
+------------
+
+The 85 MHz grade is revision A (its RTL, netlist, pins, outline and SRAMs)
+laid out again for a clock of 11.765 ns in functional and capture mode; scan
+shift stays at 25 MHz (40 ns). Revisions A and B at 80 MHz are unchanged.
+``make`` and ``make grade`` build it into ``build/pnr_85mhz`` and its views
+into ``build/handoff_85mhz``, with the same set of files as revision A's
+(GDS, LEF, nine Liberty views named ``tile_engine_MODE_CORNER.lib``, netlist,
+three SPEF files, constraints and pin order). Its views are written in the
+same way, one session a mode and corner. Its constraints are
+``constraints/grade_85mhz/func.sdc``, ``capture.sdc`` and ``shift.sdc``: the
+func and capture files are revision A's at 11.765 ns with the grade's port
+budgets (``budgets.tcl``), and shift reads revision A's.
+
+Sign-off holds the grade to its own limits,
+``signoff/tile_engine_85mhz.limits.toml``:
+
+==========================  ==================  ==================
+Ports                       Revision A          85 MHz grade
+==========================  ==================  ==================
+in_*, out_* input delay     5.0 ns              4.7 ns
+in_*, out_* output delay    5.0 ns              4.7 ns
+flag_* output delay         5.6 ns              5.3 ns
+scan_*, test_mode, rst_n    25% of the period   25% of the period
+==========================  ==================  ==================
+
+Its clock tree keeps revision A's bounds: insertion at most 3.40 ns and skew
+at most 0.6 ns at ss. What its sign-off simulated, and at which clock: the
+power step and its IR drop take their activity from the bench's workload run
+at 11.765 ns (``+period_ns=11.765``); the bench itself, the gate-level runs of
+the synthesized and final netlists and the mutant runs use the clock that the
+design states, 12.5 ns, since the RTL and netlist are revision A's and their
+function does not depend on the period. The throughput goal scales the
+bench's figure by 85/80. Its figures and the way it was closed are in
+runs/speed_grade_85mhz.rst.

@@ -725,6 +725,28 @@ section Ports. The inside share is the path time less the outside delay,
 counted from the mean clock arrival at the port registers. Hold is checked at
 ss and at ff_n40C_1v95.
 
+The 85 MHz grade runs functional and capture mode at 11.765 ns, with the same
+uncertainty and OCV, so a path has 11.390 ns; shift stays at 40 ns. Its port
+budgets are those of its own limits, ``signoff/tile_engine_85mhz.limits.toml``,
+about 40% and 45% of the period as at 80 MHz. Its figures at sign-off are in
+runs/speed_grade_85mhz.rst.
+
+========================  =======================================================
+Path, 85 MHz grade        Budget
+========================  =======================================================
+SRAM read data            Falling edge at 5.88 ns, then clk1 to dout1 from the
+                          typical view plus 10%, about 6.4 ns after the rising
+                          edge (estimate)
+P2                        About 4.9 ns after the read data for the dout1 wire,
+                          the final select, k and setup, 0.37 ns less than at
+                          12.5 ns since the path starts half a period in
+                          (estimate)
+P1                        As at 12.5 ns, within 11.390 ns
+Wide-bus ports            4.7 ns outside, about 6.7 ns inside
+Flags                     5.3 ns outside, about 6.1 ns inside
+Test ports                25% of the period outside, 2.94 ns in capture
+========================  =======================================================
+
 Power
 -----
 

@@ -13,6 +13,21 @@ tile_engine,setup_slack_ns,0.676116
 tile_engine,synth_cells,40570
 tile_engine,timed_endpoints,98181
 tile_engine,wire_length_um,2.88315e+06
+tile_engine-85mhz,bench_mpixels_per_s,308.3
+tile_engine-85mhz,cell_area_um2,618892
+tile_engine-85mhz,core_area_um2,6.52009e+06
+tile_engine-85mhz,die_area_um2,6.73222e+06
+tile_engine-85mhz,excepted_endpoints,6
+tile_engine-85mhz,exceptions,7
+tile_engine-85mhz,hold_slack_ns,0.091171
+tile_engine-85mhz,max_delays_ns,11.765
+tile_engine-85mhz,mpixels_per_s_at_85mhz,327.569
+tile_engine-85mhz,period_ns,11.765
+tile_engine-85mhz,power_mw,146.046
+tile_engine-85mhz,setup_slack_ns,0.246576
+tile_engine-85mhz,synth_cells,40570
+tile_engine-85mhz,timed_endpoints,98181
+tile_engine-85mhz,wire_length_um,2.87579e+06
 tile_engine-revb,bench_mpixels_per_s,308.3
 tile_engine-revb,cell_area_um2,623531
 tile_engine-revb,core_area_um2,6.52009e+06
