@@ -126,3 +126,18 @@ fmax: $(HANDOFF_DIR)/.stamp
 	    FMAX_OUT=$(PNR_DIR)/fmax.rpt LIB_FILES="$(SC_LIB_SLOW) $(SRAM_LIB)" $(PNR_RUN) flow/report_fmax.tcl > $(PNR_DIR)/fmax.log 2>&1 || \
 	    { tail -n 20 $(PNR_DIR)/fmax.log; exit 1; }
 	cat $(PNR_DIR)/fmax.rpt
+
+# CLOCK GATE ENABLES
+# Setup at ss and hold at ff into every clock gate's enable and test enable, in each mode, on the
+# hand-off's parasitics. The modes run side by side.
+.PHONY: gate-enables
+
+gate-enables: $(HANDOFF_DIR)/.stamp
+	@$(foreach mode,func capture shift,RESULTS_DIR=$(PNR_DIR) SDC_FILE=$(MODE_SDC_$(mode)) \
+	    GATES_SPEF_SLOW=$(HANDOFF_DIR)/$(TOP)_ss_100C_1v60.spef GATES_SPEF_FAST=$(HANDOFF_DIR)/$(TOP)_ff_n40C_1v95.spef \
+	    GATES_OUT=$(PNR_DIR)/gate_enables_$(mode).rpt LIB_FILES="$(SC_LIB_SLOW) $(SRAM_LIB)" FAST_LIB_FILES="$(SC_LIB_FAST) $(SRAM_LIB)" \
+	    $(PNR_RUN_AT) 4 flow/report_gate_enables.tcl > $(PNR_DIR)/gate_enables_$(mode).log 2>&1 &) wait; \
+	for mode in func capture shift; do \
+	    [ -s $(PNR_DIR)/gate_enables_$$mode.rpt ] || { tail -n 20 $(PNR_DIR)/gate_enables_$$mode.log; exit 1; }; \
+	    cat $(PNR_DIR)/gate_enables_$$mode.rpt; \
+	done

@@ -20,7 +20,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(GRADE_PNR_DIR) WITH_REVB=0 P
     EQUIV_NETLIST=$(GRADE_PNR_DIR)/2_2_scan_stitch.v EQUIV_STAMP=$(BUILD)/equivalence_85mhz/.stamp \
     EQUIV_DIR=$(realpath $(BUILD))/equivalence_85mhz_work
 
-.PHONY: grade grade-place grade-route grade-equivalence grade-checks grade-picture grade-classes grade-clock-roots grade-fmax grade-power
+.PHONY: grade grade-place grade-route grade-equivalence grade-checks grade-picture grade-classes grade-clock-roots grade-fmax grade-gate-enables grade-power
 
 grade:
 	$(GRADE_MAKE) handoff
@@ -56,6 +56,9 @@ grade-clock-roots:
 
 grade-fmax:
 	$(GRADE_MAKE) fmax
+
+grade-gate-enables:
+	$(GRADE_MAKE) gate-enables
 
 grade-power:
 	$(GRADE_MAKE) power-report

@@ -206,6 +206,15 @@ Router markers left (flow)           0                 0                 0
 IR drop, worst rail                  0.093%            0.094%            n/a here
 ===================================  ================  ================  ================
 
+Every clock gate's enable meets its checks in every mode and corner that
+sign-off's slack check times (it counts gating checks, and passed at all three
+corners in func, capture and shift). ``make grade-gate-enables``
+(``flow/report_gate_enables.tcl``) on the adopted run, with the hand-off's
+parasitics, gives the worst of the 466 gates' enable and test enable pins:
++1.360 ns setup at ss in func and capture, +0.467 ns hold at ff, and
++22.983 ns setup for the test enables in shift. Release 1.2's revision A gave
++2.205, +0.462 and +22.926 ns.
+
 Sign-off's DRC and LVS were not run on these two layouts; the release run
 gives them (runs/signoff_release_13.rst).
 
