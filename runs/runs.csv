@@ -45,3 +45,6 @@ signoff_release_12,2026-12-26,c90540e,sign-off,0.676,0.0,0.100,0,0,620763,48707,
 signoff_release_12_revb,2026-12-26,c90540e,sign-off,0.374,0.0,0.100,0,0,623531,48892,same run: SIGNOFF PASS tile_engine-revb 31 passed; eco_cells 277; power 140.76 mW; runs/signoff_release_12.rst
 grade_85_first,2026-12-26,18628eb,sign-off,0.197,0.0,0.100,0,,623140,48948,85 MHz grade first run on release 1.2's netlist and settings at 11.765 ns; hold buffers 1192; power 146.2 mW at 11.765 ns; partial sign-off (no bench gatesim drc lvs); runs/speed_grade_85mhz.rst
 grade_85_record,2026-12-26,6490ca7,sign-off,0.247,0.0,0.091,0,,618892,47980,85 MHz grade with hold 0.05 ns before routing and 0.10 ns routed; hold buffers 285; power 146.05 mW at 11.765 ns; --record on every check but lock coverage mutants gatesim equiv rtl frozen drc lvs; runs/speed_grade_85mhz.rst
+signoff_release_13,2026-12-26,414ebb9,sign-off,0.676,0.0,0.100,0,0,620763,48707,make signoff --release from a fresh clone: SIGNOFF PASS tile_engine 30 passed; DEF byte-equal to release 1.2; runs/signoff_release_13.rst
+signoff_release_13_revb,2026-12-26,414ebb9,sign-off,0.374,0.0,0.100,0,0,623531,48892,same run: SIGNOFF PASS tile_engine-revb 31 passed; eco_cells 277; DEF byte-equal to release 1.2; runs/signoff_release_13.rst
+signoff_release_13_85mhz,2026-12-26,414ebb9,sign-off,0.247,0.0,0.091,0,0,618892,47980,same run: SIGNOFF PASS tile_engine-85mhz 30 passed at 11.765 ns; power 146.05 mW; 327.6 Mpixel/s at 85 MHz; runs/signoff_release_13.rst

@@ -23,7 +23,8 @@ record), ``build/signoff/g1p`` (its power and IR drop) and
 ``build/signoff/rec_85mhz`` (adopted run, ``--record`` with every check but
 lock, coverage, mutants, gatesim, equiv, rtl, frozen, DRC, LVS, rebuilt,
 levels and faults). The release run's figures are in
-runs/signoff_release_13.rst.
+runs/signoff_release_13.rst, and doc/layout_routed_85mhz.png is the routed
+grade (``make grade-picture``).
 
 First run
 ---------
@@ -266,3 +267,12 @@ Open
 - The balance trim of 0.10 ns is no longer backed by a measurement (above).
 - The routed hold repair's extraction is the slow corner's; hold at ff rests
   on it and on sign-off.
+- The grade's global routes exceed the adjusted capacity (the layer
+  adjustments' reserve) on 1,007 gcell edges by 1,183 tracks, against 110
+  edges in revision A, mostly vertical over bank B1 and the channel between
+  banks B0 and B1. The nets there are mostly repeater chains of the
+  ingress parser and the rotator, each crossing some 60 gcells (about
+  420 um, the height of bank B1) on met4 over the macro. The router reports
+  free tracks on every one, and detailed routing leaves no marker in either
+  run. Why the grade's placement sends more of them over B1 than revision
+  A's was not looked into further.
