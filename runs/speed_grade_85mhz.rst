@@ -16,8 +16,9 @@ B by its ECO, and both DEFs came out byte for byte as release 1.2's (MD5
 This record gives the first run, the diagnosis by class, the one change that
 was made and why, and the figures before and after. Every layout figure below
 comes from builds with the flow of commit 18628eb (first run) and 6490ca7
-(adopted run), and every sign-off figure from ``signoff run`` on those
-layouts: ``build/signoff/g1`` (first run, every check but bench, coverage,
+(adopted run); the first run was built again from 18628eb and came out
+byte for byte the same (DEF MD5 7e8b0cd0...). Every sign-off figure comes
+from ``signoff run`` on those layouts: ``build/signoff/g1`` (first run, every check but bench, coverage,
 mutants, gatesim, equiv, rtl, crossings, frozen, macros, grid, DRC, LVS and
 record), ``build/signoff/g1p`` (its power and IR drop) and
 ``build/signoff/rec_85mhz`` (adopted run, ``--record`` with every check but
@@ -198,12 +199,16 @@ check)
 Clock pin slew at tt                 117.1 ps          118.4 ps          122.2 ps
 SRAM input slew at ss                0.167 ns          0.167 ns          0.174 ns
 Hold buffers                         1,192             285               1,131
+Standard cells (no taps, fill,       48,796            47,923            48,661
+decaps or diodes; netlist)
 Placed cells                         48,948            47,980            48,707
 Cell area                            623,140 um2       618,892 um2       620,763 um2
 Power, workload at the grade's       146.2 mW          146.05 mW         140.29 mW at
 clock                                                                    12.5 ns
 Wire length                          2,878,900 um      2,875,790 um      2,883,146 um
 Router markers left (flow)           0                 0                 0
+DRC markers, LVS (sign-off)          not run           0, clean          0, clean
+                                                       (release run)
 IR drop, worst rail                  0.093%            0.094%            n/a here
 ===================================  ================  ================  ================
 
@@ -216,8 +221,11 @@ parasitics, gives the worst of the 466 gates' enable and test enable pins:
 +22.983 ns setup for the test enables in shift. Release 1.2's revision A gave
 +2.205, +0.462 and +22.926 ns.
 
-Sign-off's DRC and LVS were not run on these two layouts; the release run
-gives them (runs/signoff_release_13.rst).
+The class rows are func's; capture gives the same figures for every class,
+and shift keeps 14 ns or more in every class, in both runs. TNS is 0 in
+every class, group and mode once routed. Sign-off's DRC and LVS were not run
+on the first run's layout; the adopted layout's come from the release run
+(runs/signoff_release_13.rst).
 
 Power of the adopted run by group, from sign-off's per-instance table
 (``scripts/power_breakdown.py`` at 85 MHz): SRAM 78.08 mW (30.08 from
