@@ -16,11 +16,11 @@ B by its ECO, and both DEFs came out byte for byte as release 1.2's (MD5
 This record gives the first run, the diagnosis by class, the one change that
 was made and why, and the figures before and after. Every layout figure below
 comes from builds with the flow of commit 18628eb (first run) and 6490ca7
-(adopted run); the first run was built again from 18628eb and came out
-byte for byte the same (DEF MD5 7e8b0cd0...). Every sign-off figure comes
-from ``signoff run`` on those layouts: ``build/signoff/g1`` (first run, every check but bench, coverage,
-mutants, gatesim, equiv, rtl, crossings, frozen, macros, grid, DRC, LVS and
-record), ``build/signoff/g1p`` (its power and IR drop) and
+(adopted run); the first run was built again from 18628eb and came out byte
+for byte the same (DEF MD5 7e8b0cd0...). Every sign-off figure comes from
+``signoff run`` on those layouts: ``build/signoff/g1`` (first run, every check
+but bench, coverage, mutants, gatesim, equiv, rtl, crossings, frozen, macros,
+grid, DRC, LVS and record), ``build/signoff/g1p`` (its power and IR drop) and
 ``build/signoff/rec_85mhz`` (adopted run, ``--record`` with every check but
 lock, coverage, mutants, gatesim, equiv, rtl, frozen, DRC, LVS, rebuilt,
 levels and faults). The release run's figures are in
