@@ -20,10 +20,11 @@ comes from builds with the flow of commit 18628eb (first run) and 6490ca7
 for byte the same (DEF MD5 7e8b0cd0...). Every sign-off figure comes from
 ``signoff run`` on those layouts: ``build/signoff/g1`` (first run, every check
 but bench, coverage, mutants, gatesim, equiv, rtl, crossings, frozen, macros,
-grid, DRC, LVS and record), ``build/signoff/g1p`` (its power and IR drop) and
-``build/signoff/rec_85mhz`` (adopted run, ``--record`` with every check but
-lock, coverage, mutants, gatesim, equiv, rtl, frozen, DRC, LVS, rebuilt,
-levels and faults). The release run's figures are in
+grid, DRC, LVS, rebuilt, levels, faults and record; its goals check failed
+only for want of the bench's figure), ``build/signoff/g1p`` (its power and IR
+drop) and ``build/signoff/rec_85mhz`` (adopted run, ``--record`` with every
+check but lock, coverage, mutants, gatesim, equiv, rtl, frozen, DRC, LVS,
+rebuilt, levels and faults). The release run's figures are in
 runs/signoff_release_13.rst, and doc/layout_routed_85mhz.png is the routed
 grade (``make grade-picture``).
 
