@@ -67,7 +67,12 @@ Hold at ff, all         +0.122                +0.132                 +0.147     
 Sign-off on the routed first run (``build/signoff/g1``): setup at ss +0.197 ns
 in func and capture, +14.315 ns in shift, hold at ff +0.100 ns, every timing,
 electrical, sdc, clocks, placement, routing and antenna check passed; power
-146.2 mW with the workload run at 11.765 ns (``build/signoff/g1p``). The
+146.2 mW with the workload run at 11.765 ns (``build/signoff/g1p``). In
+``build/signoff/g1`` the power and IR drop checks had failed: the workload,
+then written as the bench's run ``test=workload,case=workload``, ran the
+clock at 12.5 ns, and sign-off's power check wants the mode's period
+(``period/clk``). The grade's ``[power] workload`` now gives the bench's
+plusargs with ``+period_ns=11.765``. The
 project's checks passed: floorplan, clock (insertion 3.330 ns, skew 0.431 ns
 at ss), SRAM input slew, SRAM antenna gate area, scan shift through all 8
 chains and four-state reset.
