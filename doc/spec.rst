@@ -767,6 +767,82 @@ The grid has three parts:
 
 Signals route on met1 to met4, so met5 carries only the grid.
 
+Spare cells
+-----------
+
+The base layers of every layout hold groups of spare cells, so that a late
+change to the control logic can be made in metal alone. The plan serves
+corrections of enables, conditions, flag and status decode and handshake
+qualifiers in any unit. It is not shaped for one known change.
+
+Groups are placed by the layout script after global placement. The stage
+legalizes the placement first, since global placement leaves some registers
+over the macros, and then plans on the registers' legal places:
+
+- A register counts as control if it sits in the ingress parser, the input or
+  output skid buffer, the band placer, the flags or the reset synchronizer, or
+  belongs to a bus of at most 4 bits (valid bits, pointers and states of the
+  lanes, the tile writer and the rotator). Revision A's placement has 13,543
+  registers, 1,167 of them control.
+- Candidate sites are register places where a group's footprint (24 um of
+  cells on three rows) lies in the rows. A greedy cover first takes sites
+  until every control register is within 140 um (Manhattan) of one, and then
+  adds sites until every register is within 200 um. The goal is 250 um from
+  each register to a group's centre on every layout, so 50 um is left for the
+  legalization of later stages. The groups therefore lie closer together in
+  the north band and along the lanes' control than over the chunk FIFOs, the
+  line buffers and the tile writer's packing registers.
+- A group inside a placement region joins the region, or legalization would
+  push it out. The groups are legalized and then fixed, so that no later
+  legalization moves them.
+
+Control groups hold 15 cells and the others 11:
+
+=====================================  =======  =====  ===============================
+Cell                                   Control  Other  Use
+=====================================  =======  =====  ===============================
+``inv_2``                              2        1      inversion, short repeater
+``nand2_2``                            2        1      conditions
+``nor2_2``                             2        1      conditions
+``a21oi_2`` (AND-OR-invert)            1        1      set and clear terms
+``o21ai_2`` (OR-AND-invert)            1        1      qualified enables
+``mux2_2``                             1        1      select, bypass
+``xor2_2``                             1        1      parity, compare, polarity
+``buf_4``                              1        1      long ECO wires
+``dlygate4sd3_1``                      1        1      hold on a new short path
+``conb_1``                             1        1      tie cell for the group
+``diode_2``                            2        1      antenna repair
+Area                                   104 um2  85 um2
+=====================================  =======  =====  ===============================
+
+A spare must drive a wire of up to 250 um to the logic it joins, about 50 fF
+with two loads. At ss a ``nand2_2`` drives 58 fF in 0.36 ns with 0.47 ns of
+slew, inside the 0.75 ns limit, so the gates are size 2. A ``buf_4`` drives
+89 fF in 0.42 ns with 0.40 ns of slew and takes the longer nets. The delay
+cell adds about 1.0 ns at ss. A metal-only change cannot add a diode, so each
+group brings its own.
+
+Each group's gate inputs sit on the LO output of its own ``conb_1``, its
+outputs and diodes are left open, and gates, tie cells and tie nets are kept
+from every repair (dont_touch). Their outputs are then constant, so they draw
+leakage only. The detailed placement stage's tie fanout repair keeps the loads
+of a kept tie cell, so it neither stops nor adds tie cells for them. A group's
+tie net has up to 23 loads, far inside the ``conb_1`` limit of 1.79 pF.
+
+The groups hold no flop. Most registers that a control change touches already
+exist and only their next-state logic changes, which the gates above serve. A
+spare flop would be one more sink of the hand-built clock tree and one more
+place in a chain at every site, and it would come out of reset unknown unless
+it joined the asynchronous reset tree, while a register that drives control
+must be known after reset. A change that needs a new register is
+therefore a base-layer change.
+
+Spare cells are counted apart from the function's cells and may be at most 3%
+of them in each layout. The plan comes to about 75 groups and 1,000 cells,
+about 2.4% of the placed function's cells and 1% of the cell area. The
+floorplan check measures the reach, the share and the ties on the placed
+design, and again on each routed layout.
+
 Revision B
 ----------
 
