@@ -198,7 +198,7 @@ all: lint bench synth $(LAYOUT_FINAL) equivalence revb revb-equivalence grade gr
 
 # Both revisions and the 85 MHz grade are signed off, each followed by the project's own checks,
 # and every step runs even when another fails.
-SIGNOFF_SCRIPTS := check-floorplan check-clock check-sram-slew check-sram-antenna scan-sim reset-xcheck
+SIGNOFF_SCRIPTS := check-floorplan check-spares check-clock check-sram-slew check-sram-antenna scan-sim reset-xcheck
 SIGNOFF_OPTIONS ?=
 
 signoff: all

@@ -67,7 +67,7 @@ revb-equivalence: revb
 	$(REVB_MAKE) equivalence
 
 # Sign-off holds revision B's wide-bus budgets to 6.5 ns by its own locked limits.
-REVB_SCRIPTS := check-clock check-sram-slew scan-sim reset-xcheck
+REVB_SCRIPTS := check-spares check-clock check-sram-slew scan-sim reset-xcheck
 
 revb-checks: revb
 	@status=0; \

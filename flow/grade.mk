@@ -35,7 +35,7 @@ grade-route:
 grade-equivalence: grade
 	$(GRADE_MAKE) equivalence
 
-GRADE_SCRIPTS := check-floorplan check-clock check-sram-slew check-sram-antenna scan-sim reset-xcheck
+GRADE_SCRIPTS := check-floorplan check-spares check-clock check-sram-slew check-sram-antenna scan-sim reset-xcheck
 
 grade-checks: grade
 	@status=0; \

@@ -12,6 +12,7 @@ TECH_LEF      ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 SC_LEF        ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 
 PLACED_DEF     := $(PNR_DIR)/2_2_scan_stitch.def
+SPARE_SCRIPTS  := flow/spares.tcl flow/spare_plan.py flow/floorplan.py
 PLACED_NETLIST := $(PNR_DIR)/2_2_scan_stitch.v
 DETAILED_DEF   := $(PNR_DIR)/3_1_place_detail.def
 ROUTED_NETLIST := $(PNR_DIR)/$(TOP).v
@@ -55,7 +56,7 @@ define pnr_stage
 	fi
 endef
 
-.PHONY: floorplan place-global place cts route gds handoff check-floorplan check-clock layout-picture routed-picture revb-trial
+.PHONY: floorplan place-global place cts route gds handoff check-floorplan check-spares check-clock layout-picture routed-picture revb-trial
 
 # FLOORPLAN
 $(PNR_DIR)/1_1_floorplan.stamp: FORCE $(SYNTH_NETLIST) $(KIT_VIEWS)
@@ -74,7 +75,7 @@ floorplan: $(PNR_DIR)/1_3_pdn.stamp
 
 # GLOBAL PLACEMENT AND SCAN CHAINS
 $(PNR_DIR)/2_1_place_global.stamp: $(PNR_DIR)/1_3_pdn.stamp FORCE
-	$(call pnr_stage,2_1_place_global,flow/place_global.tcl,,$(PNR_DIR),$<)
+	$(call pnr_stage,2_1_place_global,flow/place_global.tcl,$(SPARE_SCRIPTS),$(PNR_DIR),$<)
 
 $(PNR_DIR)/2_2_scan_stitch.stamp: $(PNR_DIR)/2_1_place_global.stamp FORCE
 	$(call pnr_stage,2_2_scan_stitch,flow/scan_stitch.tcl,,$(PNR_DIR),$<)
@@ -239,6 +240,11 @@ check-floorplan: $(PNR_DIR)/2_2_scan_stitch.stamp
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl \
 	    --pins pins/north_rev_a.txt --lef $(SC_LEF) $(SRAM_LEF)
 
+# The spare groups once more on the routed layout, after every later legalization.
+check-spares: $(PNR_DIR)/$(TOP).stamp
+	$(PYTHON) scripts/check_floorplan.py --def $(ROUTED_DEF) --settings flow/settings.tcl \
+	    --pins pins/north_rev_a.txt --lef $(SC_LEF) $(SRAM_LEF) --spares-only
+
 layout-picture: $(PNR_DIR)/3_1_place_detail.stamp
 	$(KLAYOUT_PYTHON) flow/draw_layout.py --def $(DETAILED_DEF) --lef $(SC_LEF) $(SRAM_LEF) --out $(LAYOUT_PICTURE)
 
@@ -255,7 +261,7 @@ $(PNR_REVB_DIR)/1_3_pdn.stamp: $(PNR_DIR)/1_3_pdn.stamp FORCE
 	$(call pnr_stage,1_3_pdn,flow/pins_revb.tcl,$(PNR_REVB_DIR)/floorplan_numbers.tcl,$(PNR_REVB_DIR),$<,PIN_STAGE=1_3_pdn)
 
 $(PNR_REVB_DIR)/2_1_place_global.stamp: $(PNR_REVB_DIR)/1_3_pdn.stamp FORCE
-	$(call pnr_stage,2_1_place_global,flow/place_global.tcl,,$(PNR_REVB_DIR),$<)
+	$(call pnr_stage,2_1_place_global,flow/place_global.tcl,$(SPARE_SCRIPTS),$(PNR_REVB_DIR),$<)
 
 $(PNR_REVB_DIR)/2_2_scan_stitch.stamp: $(PNR_REVB_DIR)/2_1_place_global.stamp FORCE
 	$(call pnr_stage,2_2_scan_stitch,flow/scan_stitch.tcl,,$(PNR_REVB_DIR),$<)

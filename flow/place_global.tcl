@@ -28,6 +28,9 @@ foreach group [[block] getGroups] {
 # since the repairs after the tree took most of them out again.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $PLACE_DENSITY -random_seed $PLACE_SEED
 
+# SPARE CELLS
+source $flow_dir/spares.tcl
+
 # TIMING
 estimate_parasitics -placement
 report_worst_slack -max

@@ -75,6 +75,44 @@ set PLACE_PADDING      {sky130_fd_sc_hd__conb_1 1}
 set PORT_BUFFER_INPUT  sky130_fd_sc_hd__buf_2
 set PORT_BUFFER_OUTPUT sky130_fd_sc_hd__buf_4
 
+# SPARE CELLS
+# Groups cover the registers after global placement, closer where the control
+# logic sits. Radii are 50 um inside the 250 um goal, for legalization.
+set SPARE_PREFIX         spare
+set SPARE_CONTROL_UNITS  {u_ingress.* u_input_skid.* u_output_skid.* u_band_placer.* flag_* u_reset_sync.*}
+set SPARE_CONTROL_BITS   4           ;# registers of narrower buses count as control
+set SPARE_RADIUS_CONTROL 140.0       ;# um, Manhattan
+set SPARE_RADIUS_DATA    200.0
+set SPARE_GOAL           250.0       ;# every register within this of a group centre
+set SPARE_SHARE          3.0         ;# percent of the function's standard cells
+set SPARE_ROW_WIDTH      24.0        ;# um of cells per row within a group
+set SPARE_TIE            sky130_fd_sc_hd__conb_1
+set SPARE_DIODE          sky130_fd_sc_hd__diode_2
+set SPARE_CONTROL_GROUP {
+    sky130_fd_sc_hd__inv_2         2
+    sky130_fd_sc_hd__nand2_2       2
+    sky130_fd_sc_hd__nor2_2        2
+    sky130_fd_sc_hd__a21oi_2       1
+    sky130_fd_sc_hd__o21ai_2       1
+    sky130_fd_sc_hd__mux2_2        1
+    sky130_fd_sc_hd__xor2_2        1
+    sky130_fd_sc_hd__buf_4         1
+    sky130_fd_sc_hd__dlygate4sd3_1 1
+    sky130_fd_sc_hd__diode_2       2
+}
+set SPARE_DATA_GROUP {
+    sky130_fd_sc_hd__inv_2         1
+    sky130_fd_sc_hd__nand2_2       1
+    sky130_fd_sc_hd__nor2_2        1
+    sky130_fd_sc_hd__a21oi_2       1
+    sky130_fd_sc_hd__o21ai_2       1
+    sky130_fd_sc_hd__mux2_2        1
+    sky130_fd_sc_hd__xor2_2        1
+    sky130_fd_sc_hd__buf_4         1
+    sky130_fd_sc_hd__dlygate4sd3_1 1
+    sky130_fd_sc_hd__diode_2       1
+}
+
 # CLOCK TREE
 set CLOCK_PREFIX       clock
 set RTL_GATES          {*.u_cell}  ;# the RTL's clock gates; synthesis's own are sinks of the tree

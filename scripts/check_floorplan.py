@@ -304,6 +304,86 @@ def check_scan(design, settings, lefs, checks):
                   f"{len(design['nets'].get(enable, []))} loads on the port net, {len(direct)} of them flops")
 
 
+def check_spares(design, settings, sizes, lefs, checks):
+    units = design["units"]
+    components = design["components"]
+    prefix = settings["SPARE_PREFIX"]
+    pattern = re.compile(rf"^{re.escape(prefix)}_(\d+)_(.+)$")
+    groups = defaultdict(list)
+    function_cells = 0
+    registers = []
+    for name, (master, status, x, y, orient) in components.items():
+        if x is None:
+            raise SystemExit(f"{name} is not placed")
+        width, height = sizes[master]
+        if width * height > 10000 or "tapvpwrvgnd" in master or re.search(r"__(fill|decap|fakediode)", master):
+            continue
+        match = pattern.match(name)
+        if match:
+            groups[int(match.group(1))].append((name, master, x, y, width, height))
+            continue
+        function_cells += 1
+        if re.search(r"__s?e?df", master):
+            registers.append((name, x / units + width / 2, y / units + height / 2))
+
+    spare_cells = sum(len(cells) for cells in groups.values())
+    share = 100.0 * spare_cells / max(function_cells, 1)
+    limit = number(settings, "SPARE_SHARE")
+    checks.expect("spare share", groups and share <= limit,
+                  f"{spare_cells} spare cells in {len(groups)} groups, {share:.2f} % of {function_cells} "
+                  f"function cells, at most {limit:g} %")
+    if not groups or not registers:
+        checks.expect("spare reach", False, f"{len(groups)} groups, {len(registers)} registers")
+        return
+
+    centres = []
+    spans = []
+    for cells in groups.values():
+        x0 = min(x / units for _, _, x, _, _, _ in cells)
+        y0 = min(y / units for _, _, _, y, _, _ in cells)
+        x1 = max(x / units + width for _, _, x, _, width, _ in cells)
+        y1 = max(y / units + height for _, _, _, y, _, height in cells)
+        centres.append(((x0 + x1) / 2, (y0 + y1) / 2))
+        spans.append(max(x1 - x0, y1 - y0))
+    goal = number(settings, "SPARE_GOAL")
+    farthest = (0.0, "")
+    beyond = 0
+    for name, x, y in registers:
+        distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+        if distance > goal:
+            beyond += 1
+        if distance > farthest[0]:
+            farthest = (distance, name)
+    checks.expect("spare reach", beyond == 0,
+                  f"{len(registers)} registers, farthest {farthest[0]:.1f} um from a group centre "
+                  f"({farthest[1]}), {beyond} beyond {goal:g} um; widest group {max(spans):.1f} um")
+
+    # Every spare gate input sits on its group's tie net, and no spare output drives anything.
+    outputs = lef_outputs(lefs)
+    pins_of = defaultdict(list)
+    for net, terminals in design["nets"].items():
+        for instance, pin in terminals:
+            if instance.startswith(prefix + "_"):
+                pins_of[instance].append((pin, net))
+    wrong = []
+    for index, cells in groups.items():
+        tie_net = f"{prefix}_{index}_tie_lo"
+        members = {name for name, *_ in cells}
+        for name, master, *_ in cells:
+            for pin, net in pins_of.get(name, []):
+                if pin in outputs[master]:
+                    if not (name.endswith("_tie") and net == tie_net):
+                        wrong.append(f"{name}/{pin} drives {net}")
+                elif net != tie_net:
+                    wrong.append(f"{name}/{pin} on {net}")
+        loads = [instance for instance, pin in design["nets"].get(tie_net, [])]
+        strangers = [instance for instance in loads if instance not in members]
+        if strangers:
+            wrong.append(f"{tie_net} reaches {strangers[:3]}")
+    checks.expect("spare ties", not wrong, "gate inputs on their group's tie net, outputs open"
+                  + (f"; {wrong[:4]}" if wrong else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -311,18 +391,24 @@ def main():
     parser.add_argument("--pins", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--no-scan", action="store_true", help="the chains are not stitched yet")
+    parser.add_argument("--spares-only", action="store_true", help="only the spare cells, on any later layout")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
     sizes = lef_sizes(args.lef)
     design = read_def(args.def_file)
     checks = Checks()
+    if args.spares_only:
+        check_spares(design, settings, sizes, args.lef, checks)
+        print(f"spare check: {checks.failed} failed" if checks.failed else "spare check: all passed")
+        sys.exit(1 if checks.failed else 0)
     core = check_outline(design, settings, sizes, checks)
     check_macros(design, settings, sizes, core, checks)
     check_pins(design, settings, args.pins, checks)
     check_layers(design, settings, checks)
     if not args.no_scan:
         check_scan(design, settings, args.lef, checks)
+    check_spares(design, settings, sizes, args.lef, checks)
     if checks.failed:
         print(f"floorplan check: {checks.failed} failed")
         sys.exit(1)
