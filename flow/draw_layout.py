@@ -12,6 +12,7 @@ from floorplan import lef_sizes  # noqa: E402
 
 # Unit name, fill colour
 GROUPS = [
+    (r"^spare_", "spare cells", 0xff00ff),
     (r"gen_lane\\?\[0", "lane 0", 0x1f77b4),
     (r"gen_lane\\?\[1", "lane 1", 0x2ca02c),
     (r"gen_lane\\?\[2", "lane 2", 0x9467bd),
@@ -97,14 +98,16 @@ def main():
                 x0, y0, x1, y1 = (round(float(v) * 1000) for v in match.groups())
                 top.shapes(congestion_layer).insert(kdb.Box(x0, y0, x1, y1))
     # LEGEND
-    # One row under the die, each entry as wide as its label at the picture's text size
-    x, y = die[0], die[1] - LEGEND_DROP
+    # Rows under the die, each entry as wide as its label at the picture's text size
+    legend_x, legend_y = die[0], die[1] - LEGEND_DROP
     for _, group, _ in GROUPS:
         if top.shapes(layers[group]).is_empty():
             continue
-        top.shapes(layers[group]).insert(kdb.Box(x, y, x + 40000, y + 40000))
-        top.shapes(label_layer).insert(kdb.Text(group, kdb.Trans(x + 60000, y)))
-        x += 60000 + len(group) * TEXT_WIDTH + 60000
+        if legend_x + 60000 + len(group) * TEXT_WIDTH > die[2]:
+            legend_x, legend_y = die[0], legend_y - LEGEND_DROP + 40000
+        top.shapes(layers[group]).insert(kdb.Box(legend_x, legend_y, legend_x + 40000, legend_y + 40000))
+        top.shapes(label_layer).insert(kdb.Text(group, kdb.Trans(legend_x + 60000, legend_y)))
+        legend_x += 60000 + len(group) * TEXT_WIDTH + 60000
     for x, y in pins:
         top.shapes(pin_layer).insert(kdb.Box(x - 6000, y - 6000, x + 6000, y + 6000))
 
@@ -127,9 +130,9 @@ def main():
         props.fill_color = colours[info.name]
         props.frame_color = colours[info.name]
         props.dither_pattern = {"outline": 1, "soft blockage": 5, "macro": 0}.get(info.name, 0)
-        props.width = 2 if info.name in ("outline", "macro") else 0
+        props.width = {"outline": 2, "macro": 2, "spare cells": 3}.get(info.name, 0)
         view.insert_layer(view.end_layers(), props)
-    bottom = die[1] - LEGEND_DROP - 40000
+    bottom = legend_y - 40000
     view.zoom_box(kdb.DBox(die[0] / 1000 - 40, bottom / 1000, die[2] / 1000 + 40, die[3] / 1000 + 40))
     height = int(args.width * (die[3] - bottom + 40000) / (die[2] - die[0] + 80000))
     view.save_image(args.out, args.width, height)

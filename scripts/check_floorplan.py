@@ -69,7 +69,8 @@ def read_def(path):
     nets = {}
     for item in sections(text, "NETS"):
         name = item.split()[1]
-        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item)
+        # Connections come before the first property; wiring points follow it.
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", re.split(r"\s\+\s", item, maxsplit=1)[0])
     special_layers = set()
     for item in sections(text, "SPECIALNETS"):
         # Straps and rails only: via stacks also leave patches on met2 and met3.
