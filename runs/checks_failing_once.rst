@@ -3,7 +3,8 @@ Project checks seen failing on bad inputs
 
 Each of the project's own checks was run once on a bad input, made from the
 final layout of commit 5e7ca68, to show that it fails. The bad inputs lie
-under ``build/checks/bad`` and are not committed.
+under ``build/checks/bad`` and are not committed. The spare cell rows use the
+layouts named in them.
 
 ==========================  =================================================  ==================================================
 Check                       Bad input                                          Result
@@ -37,6 +38,10 @@ Stage power                 a netlist without one antenna diode, a netlist     `
                             without buffer _3587_, an activity file cut to a   netlist``; ``simulation failed (exit status 1)``;
                             quarter of its nets, no simulator command          ``only 25.03 % of pins got activity, under 95 %``;
                                                                                ``no simulator command for activity``
+Spare cells, reach and      release 1.3's 85 MHz grade after detailed          ``FAIL spare share: 0 spare cells in 0 groups`` and
+share                       placement, which has no spare cells                ``FAIL spare reach: 0 groups, 13543 registers``
+Spare cells, ties           revision A's routed DEF of release 1.4's flow      ``FAIL spare ties: ... ['spare_5_nand2_2_0/Y drives
+                            with spare_5_nand2_2_0/Y added to net42000         net42000']``
 ==========================  =================================================  ==================================================
 
 Each run exits with status 1 (2 for the scan check's fault copies and the
