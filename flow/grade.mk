@@ -8,10 +8,9 @@ GRADE_PNR_DIR     ?= $(BUILD)/pnr_85mhz
 GRADE_SYNTH_DIR   ?= $(SYNTH_DIR)
 GRADE_HANDOFF_DIR ?= $(BUILD)/handoff_85mhz
 GRADE_PERIOD_NS   := 11.765
-# Hold is repaired to 0.05 ns on estimates and global routes, and to 0.10 ns once routed, on sign-off's
-# extraction; revision A's 0.15 ns on global routes took 1,192 hold buffers here against 285
-# (runs/speed_grade_85mhz.rst).
-GRADE_KNOBS       := FLOW_HOLD_MARGIN=0.05 FLOW_ROUTED_HOLD_MARGIN=0.10
+# The grade takes revision A's hold margins; a configuration may set its own here (FLOW_HOLD_MARGIN,
+# FLOW_ROUTED_HOLD_MARGIN).
+GRADE_KNOBS       :=
 GRADE_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(GRADE_PNR_DIR) WITH_REVB=0 POWER_PERIOD_NS=$(GRADE_PERIOD_NS) FLOW_KNOBS="$(GRADE_KNOBS)" FLOW_SDC=$(GRADE_SDC_DIR)/flow.sdc \
     SYNTH_DIR=$(GRADE_SYNTH_DIR) HANDOFF_DIR=$(GRADE_HANDOFF_DIR) \
     HANDOFF_CONSTRAINTS="$(wildcard constraints/*.sdc constraints/*.tcl) $(GRADE_SDC)" HANDOFF_MODE_DIR=$(GRADE_SDC_DIR) \

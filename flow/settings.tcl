@@ -137,8 +137,12 @@ set DELAY_STEP         0.20        ;# ns a delay buffer adds in front of a tap, 
 set CLOCK_TARGET_TRIM  0.10        ;# ns taken off the balance target: the latest root read 0.16 ns late on estimates
 
 # TIMING REPAIR
-set HOLD_MARGIN        0.15        ;# the flow's estimates read hold up to 0.1 ns above sign-off's at ff between taps
-set ROUTED_HOLD_MARGIN {}          ;# hold repaired again once routed, on sign-off's slow extraction; empty: not there
+# Hold is repaired lightly on estimates and global routes, which read it up to 0.1 ns above sign-off's
+# at ff between taps, and to its margin once routed, on sign-off's slow extraction, which reads it about
+# 5 to 10 ps above sign-off's. Against 0.15 ns before routing this took revision A from 1,107 to 679
+# hold buffers (runs/spare_cells.rst).
+set HOLD_MARGIN        0.05
+set ROUTED_HOLD_MARGIN 0.06        ;# empty: no hold repair on the routed design
 # A configuration may set its own hold margins (runs/speed_grade_85mhz.rst): FLOW_HOLD_MARGIN for the
 # repairs on estimates and global routes, FLOW_ROUTED_HOLD_MARGIN for the routed design.
 foreach {name variable} {HOLD_MARGIN FLOW_HOLD_MARGIN ROUTED_HOLD_MARGIN FLOW_ROUTED_HOLD_MARGIN} {
