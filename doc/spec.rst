@@ -798,22 +798,22 @@ over the macros, and then plans on the registers' legal places:
 
 Control groups hold 15 cells and the others 11:
 
-=====================================  =======  =====  ===============================
-Cell                                   Control  Other  Use
-=====================================  =======  =====  ===============================
-``inv_2``                              2        1      inversion, short repeater
-``nand2_2``                            2        1      conditions
-``nor2_2``                             2        1      conditions
-``a21oi_2`` (AND-OR-invert)            1        1      set and clear terms
-``o21ai_2`` (OR-AND-invert)            1        1      qualified enables
-``mux2_2``                             1        1      select, bypass
-``xor2_2``                             1        1      parity, compare, polarity
-``buf_4``                              1        1      long ECO wires
-``dlygate4sd3_1``                      1        1      hold on a new short path
-``conb_1``                             1        1      tie cell for the group
-``diode_2``                            2        1      antenna repair
+=====================================  =======  =======  ===============================
+Cell                                   Control  Other    Use
+=====================================  =======  =======  ===============================
+``inv_2``                              2        1        inversion, short repeater
+``nand2_2``                            2        1        conditions
+``nor2_2``                             2        1        conditions
+``a21oi_2`` (AND-OR-invert)            1        1        set and clear terms
+``o21ai_2`` (OR-AND-invert)            1        1        qualified enables
+``mux2_2``                             1        1        select, bypass
+``xor2_2``                             1        1        parity, compare, polarity
+``buf_4``                              1        1        long ECO wires
+``dlygate4sd3_1``                      1        1        hold on a new short path
+``conb_1``                             1        1        tie cell for the group
+``diode_2``                            2        1        antenna repair
 Area                                   104 um2  85 um2
-=====================================  =======  =====  ===============================
+=====================================  =======  =======  ===============================
 
 A spare must drive a wire of up to 250 um to the logic it joins, about 50 fF
 with two loads. At ss a ``nand2_2`` drives 58 fF in 0.36 ns with 0.47 ns of
