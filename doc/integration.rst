@@ -149,6 +149,39 @@ The ECO changes no flip-flop, clock tree cell or SRAM, and the revision A
 database is not changed. To rerun it on a new revision A database, rebuild
 revision A with ``make route`` and then run ``make revb``.
 
+Spare cells
+-----------
+
+Every layout (revision A, revision B and the 85 MHz grade) carries groups of
+spare cells in its base layers, so that a late change to the control logic can
+be made in metal alone. The groups are named ``spare_N``, and each cell
+``spare_N_CELL_K`` (``spare_12_nand2_2_0``, say), with the group's tie cell
+``spare_N_tie`` and its tie net ``spare_N_tie_lo``. The specification's
+section Spare cells gives the plan and the contents. The groups lie within
+250 um of every register, closer in the north band and along the lanes'
+control, and ``make check-spares`` lists their reach and share on a routed
+layout. The cells are fixed in place, marked dont_touch, and counted apart
+from the function's cells in the records.
+
+A metal-only change uses them as follows:
+
+- The changed logic is mapped onto the nearest spares of the right kind. A
+  spare gate's input is taken off its tie net and joined to the signal it
+  needs, and its output is joined to the load it drives. Unused inputs of a
+  used gate stay on the tie net when their value serves, or move to another
+  group's tie cell.
+- A long new net takes a ``buf_4`` spare, and a new short path with a hold
+  miss takes the group's delay cell.
+- A new or lengthened net that breaks an antenna rule is rerouted with a
+  jump to a higher layer or takes a spare diode. A metal-only change cannot
+  add a diode, so the groups carry their own.
+- Only metal and via layers change. The base layers (cells, places, fill and
+  taps) and the GDS of every cell stay as they are.
+
+The top level needs no change for the spares: they add no port, no clock sink
+and no scan flop, and the hand-off views include them as ordinary cells with
+constant inputs.
+
 85 MHz grade
 ------------
 

@@ -48,3 +48,12 @@ grade_85_record,2026-12-26,6490ca7,sign-off,0.247,0.0,0.091,0,,618892,47980,85 M
 signoff_release_13,2026-12-26,414ebb9,sign-off,0.676,0.0,0.100,0,0,620763,48707,make signoff --release from a fresh clone: SIGNOFF PASS tile_engine 30 passed; DEF byte-equal to release 1.2; runs/signoff_release_13.rst
 signoff_release_13_revb,2026-12-26,414ebb9,sign-off,0.374,0.0,0.100,0,0,623531,48892,same run: SIGNOFF PASS tile_engine-revb 31 passed; eco_cells 277; DEF byte-equal to release 1.2; runs/signoff_release_13.rst
 signoff_release_13_85mhz,2026-12-26,414ebb9,sign-off,0.247,0.0,0.091,0,0,618892,47980,same run: SIGNOFF PASS tile_engine-85mhz 30 passed at 11.765 ns; power 146.05 mW; 327.6 Mpixel/s at 85 MHz; runs/signoff_release_13.rst
+spares_hold015_reva,2026-12-26,c616a8a,sign-off timing,0.642,0.0,0.093,,,,,revision A with the spare cells and release 1.3's hold margins (0.15 ns before routing); 1107 hold buffers; signoff --only timing; runs/spare_cells.rst
+spares_hold015_revb,2026-12-26,c616a8a,sign-off timing,0.317,0.0,0.093,,,,,revision B on it; in_valid +1.051 ns; signoff --only timing; runs/spare_cells.rst
+spares_hold010_reva,2026-12-26,c616a8a,sign-off timing,0.623,0.0,0.084,,,,,hold 0.05 ns before routing and 0.10 ns routed; 1544 hold buffers; signoff --only timing; runs/spare_cells.rst
+spares_hold010_revb,2026-12-26,c616a8a,sign-off timing,0.322,0.0,0.084,,,,,revision B on it; in_valid +0.727 ns; signoff --only timing; runs/spare_cells.rst
+spares_grade_hold010,2026-12-26,c616a8a,route,0.276,0.0,0.102,892,0,,,85 MHz grade with the spare cells and its 1.3 margins; 1704 hold buffers (1564 routed); flow's extraction; runs/spare_cells.rst
+spares_grade_hold015,2026-12-26,c616a8a,route,0.292,0.0,0.126,,0,,,85 MHz grade with revision A's 1.3 margins; 1244 hold buffers; flow's extraction; runs/spare_cells.rst
+spares_reva_record,2026-12-26,92693d4,sign-off,0.623,0.0,0.055,108,,624660,49261,revision A with 975 spare cells and hold 0.05 ns before routing and 0.06 ns routed; 679 hold buffers; power 140.05 mW; --record on every check but lock coverage mutants gatesim equiv rtl frozen drc lvs; runs/spare_cells.rst
+spares_revb_record,2026-12-26,92693d4,sign-off,0.321,0.0,0.055,,,627423,49445,revision B by its ECO on it; eco_cells 276; in_valid +0.765 ns; power 140.53 mW; same checks and frozen; runs/spare_cells.rst
+spares_grade_record,2026-12-26,92693d4,sign-off,0.190,0.0,0.042,892,,627861,49401,85 MHz grade with 954 spare cells and revision A's margins; 843 hold buffers; power 146.20 mW at 11.765 ns; same checks as revision A; runs/spare_cells.rst
