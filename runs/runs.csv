@@ -57,3 +57,6 @@ spares_grade_hold015,2026-12-26,c616a8a,route,0.292,0.0,0.126,,0,,,85 MHz grade 
 spares_reva_record,2026-12-26,92693d4,sign-off,0.623,0.0,0.055,108,,624660,49261,revision A with 975 spare cells and hold 0.05 ns before routing and 0.06 ns routed; 679 hold buffers; power 140.05 mW; --record on every check but lock coverage mutants gatesim equiv rtl frozen drc lvs; runs/spare_cells.rst
 spares_revb_record,2026-12-26,92693d4,sign-off,0.321,0.0,0.055,,,627423,49445,revision B by its ECO on it; eco_cells 276; in_valid +0.765 ns; power 140.53 mW; same checks and frozen; runs/spare_cells.rst
 spares_grade_record,2026-12-26,92693d4,sign-off,0.190,0.0,0.042,892,,627861,49401,85 MHz grade with 954 spare cells and revision A's margins; 843 hold buffers; power 146.20 mW at 11.765 ns; same checks as revision A; runs/spare_cells.rst
+signoff_release_14,2026-12-26,e45639f,sign-off,0.623,0.0,0.055,108,0,624660,49261,make signoff --release from a fresh clone: SIGNOFF PASS tile_engine 30 passed; 975 spare cells; DEF byte-equal to the record run; runs/signoff_release_14.rst
+signoff_release_14_revb,2026-12-26,e45639f,sign-off,0.321,0.0,0.055,,0,627423,49445,same run: SIGNOFF PASS tile_engine-revb 31 passed; eco_cells 276; runs/signoff_release_14.rst
+signoff_release_14_85mhz,2026-12-26,e45639f,sign-off,0.190,0.0,0.042,892,0,627861,49401,same run: SIGNOFF PASS tile_engine-85mhz 30 passed at 11.765 ns; 954 spare cells; power 146.20 mW; runs/signoff_release_14.rst
