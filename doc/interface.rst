@@ -161,12 +161,32 @@ Flag         Meaning
 flag_idle    1 when no packet is in progress, no group is open or in flight,
              no status request is outstanding and the output holds no beat.
              It comes from a flop, so it follows that state by one cycle.
-flag_error   Set by any case of the specification's section Errors. It
-             stays 1 until reset.
+flag_error   Set by any case of the specification's section Errors. Bit 12
+             of a status reply is ``flag_error`` in the cycle before the
+             reply is first offered, and the flag clears at the edge of that
+             first offer unless a case sets it again at the same edge.
+             Otherwise it stays 1 until reset.
 ===========  ===============================================================
 
+A reply is first offered in the first cycle in which ``out_valid`` is 1 with
+the reply on the output bus, which follows a cycle in which ``out_valid`` was 0
+or the beat before was transferred. The output flops load at the edge between
+the two cycles. So in cycle terms, with F the value of ``flag_error`` in the
+cycle before the first offer:
+
+- ``out_data[12]`` of the reply is F in every cycle in which the reply is on
+  the bus.
+- ``flag_error`` is 0 in the cycle of the first offer, unless a case set it
+  at that edge. A 1 there is reported by the next reply, or is still on
+  ``flag_error``.
+- ``flag_error`` falls only at the edge of a first offer, or in reset.
+
 The cycle in which ``flag_error`` rises after the word or code that causes it
-is not specified, so a testbench checks it at the end of each case.
+is not specified. Which reply reports a setting, and the cases that can show
+in two replies, are given in the specification's sections Error report and
+Cases set at two units. A testbench checks the flag at each first offer as
+above, and at the end of each case, where it holds the settings that no reply
+has reported.
 
 Reset at the ports
 ------------------
@@ -232,7 +252,10 @@ one resource, with the outcome or a note that the order is free.
      - One may be outstanding, from its acceptance until its reply beat is
        transferred. A request accepted while another is outstanding is dropped
        with no reply and sets ``flag_error``. The parser never waits on a
-       request, so chunks behind it keep flowing to the open groups.
+       request, so chunks behind it keep flowing to the open groups. The
+       outstanding request's reply reports the drop if it is first offered
+       after it, as it is whenever a group accepted before that request is
+       still open when the second request is accepted.
    * - Two groups for one lane
      - A group start for a lane whose group is still open (fewer than 32 of
        its chunks accepted) is an error. It is discarded and sets
@@ -260,6 +283,24 @@ one resource, with the outcome or a note that the order is free.
      - Both are emitted, in the order of their group starts. The beats of the
        later group are transferred last, so with the controller writing in
        order they are the ones that stay in the band memory.
+   * - Error case against the first offer of a reply
+     - The reply is first offered at the edge at which the output register
+       loads it. Its bit 12 is ``flag_error`` of the cycle before that edge,
+       and ``flag_error`` clears at that edge. A case that sets the flag at
+       the same edge wins, so ``flag_error`` stays 1 and the next reply
+       reports that case. No setting is lost and none is reported twice,
+       except for the cases set at two units.
+   * - Error case against a reply held by ``out_ready``
+     - ``flag_error`` clears only at the edge of the first offer, not at the
+       edges at which the reply waits with ``out_ready`` at 0. Bit 12 does
+       not change while the reply is held, like the rest of the beat. A case
+       that sets the flag while the reply is held leaves ``flag_error`` at 1
+       for the next reply.
+   * - Reset between an error case and its reply
+     - Reset clears ``flag_error`` and drops every request and reply not yet
+       transferred, a reply held on the bus included. The setting is reported
+       by no reply. A reply to a request accepted after reset reports only
+       settings made after reset.
    * - Reset in mid-transfer
      - The transfer at the first edge after ``rst_n`` falls does not happen on
        either bus. Every word accepted before it is lost, with the groups,

@@ -101,10 +101,12 @@ Bits       Field
 =========  ===========================================================
 7:0        tag of the request
 11:8       LANES
+12         error: ``flag_error`` in the cycle before the reply is first
+           offered on the output bus (section Error report)
 31:16      group starts accepted (not discarded) since reset and before the
            request, modulo 2^16
 63:32,     zero
-15:12
+15:13
 =========  ===========================================================
 
 Group start
@@ -315,7 +317,11 @@ order 0 to 3, skipping those outside the band.
 Errors
 ------
 
-``flag_error`` is set by any of the cases below and stays set until reset.
+``flag_error`` is set by any of the cases below. It stays set until a status
+reply reports it, as described under Error report, or until reset. The band
+memory controller can thus learn of an error, a dropped second status request
+say, and go on without a reset, which would drop every group in flight of every
+separation.
 
 ====================================  =======================================================
 Case                                  What happens
@@ -338,6 +344,76 @@ Code errors                           As under Code errors
 ====================================  =======================================================
 
 A discarded word is still accepted on the input bus.
+
+A unit sets the flag at a rising edge. The parser sets it at the edge at which
+it takes the word in error from the input skid buffer, one or more cycles after
+the word's transfer on the input bus. A lane sets it once per chunk, at the
+edge after it decodes the first slot in error, which may be many cycles after
+the chunk's words were accepted.
+
+Error report
+~~~~~~~~~~~~
+
+A reply is first offered at the rising edge at which the output skid buffer's
+output register loads it. After that edge ``out_valid`` is 1 and the reply is
+on ``out_status``, ``out_last``, ``out_addr`` and ``out_data`` for the first
+time. The register loads only after a cycle in which ``out_valid`` was 0 or the
+beat before was transferred, and it holds the reply, bit 12 included, until the
+reply is transferred. At the edge of the first offer:
+
+- Bit 12 of the reply takes the value that ``flag_error`` holds in the cycle
+  before the edge.
+- ``flag_error`` clears, unless a case sets it at the same edge. Then it stays
+  1, and the next reply reports it.
+
+Nothing is reported or cleared at the later edges at which ``out_ready`` holds
+the reply, so a case that sets the flag in those cycles is left on
+``flag_error`` for the next reply. Pixel beats never touch the flag, and their
+bit 12 is pixel data. Reset clears ``flag_error`` and drops every request and
+reply not yet transferred, so a setting made before a reset is reported by no
+reply.
+
+Between resets, every setting of the flag is therefore reported by exactly
+one reply, or is still on ``flag_error``. Several settings between two offers
+show as one bit. Which reply reports a setting follows from the order of the
+two buses:
+
+- A reply reports, unless an earlier reply did, every setting made by a word
+  accepted before its request or by the request itself (a request without
+  ``in_last``).
+- A reply is first offered only after every group accepted before its request
+  has been decoded to its last slot, also a group with no tile in the band. It
+  therefore also reports, unless an earlier reply did, every code error of
+  such a group and every setting made by a word accepted no later than the
+  last word of such a group's 32nd chunk. The dropped second request of a
+  burst of two sent while groups are open is such a setting.
+- Any other setting may come before or after the first offer, as the timing
+  of the two buses decides. It is reported by this reply or a later one, or is
+  still on ``flag_error``.
+
+Cases set at two units
+~~~~~~~~~~~~~~~~~~~~~~
+
+One case can set the flag at two units, at two edges some cycles apart. A reply
+first offered between the two edges reports the first setting, and the second
+is reported by a later reply or stays on ``flag_error``. Such a case can
+therefore show in two replies, and a testbench must accept that for the
+cases below:
+
+=======================================  ===================  ===================================
+Case                                     First setting        Second setting
+=======================================  ===================  ===================================
+Chunk with in_last before the word that  Parser, at the word  The chunk's lane, at the first slot
+its length names                         with in_last         whose code runs past the last word
+                                                              received, if the codes do not fit
+Chunk header with in_last (no payload    Parser, at the       The chunk's lane, at slot 0, which
+word)                                    header               decodes the zero word that the
+                                                              parser sends as four leading zeros
+=======================================  ===================  ===================================
+
+Every other case sets the flag at one unit and once. A code error sets it once
+per chunk, at the first slot in error, and the parser sets it once per word in
+error. Two cases that set the flag at the same edge show as one setting.
 
 Idle
 ----
