@@ -194,3 +194,241 @@ and the final netlist.
      - A trunk without taps to the centre of the core, then equal branches
        west and east, so every tap sees the same trunk length.
      - clock check script (runs/layout_clock3.rst)
+
+Error report change
+-------------------
+
+We reviewed the specification change that makes a status reply report
+``flag_error`` in bit 12 and clear it, which is meant for a metal-only revision
+of revisions A and B. We read the change in the specification (sections Status
+request, Errors, Error report, Cases set at two units, Idle, Throughput and
+Reset) and in the interface specification (sections Flags, Reset at the ports
+and Requests that meet), and the integration notes. We read the RTL of the
+flags, the skid buffer, the band placer, the parser's error and request logic,
+the code unpacker and the rotator's wait for a group's tile set only to judge
+whether the text can be met and is complete, and the bench's flag and reply
+checks to judge what it must change. We ran no simulation, synthesis or
+timing, and this checkout holds no layout, so the slack below comes from the
+sign-off records. The RTL does not carry the change yet, so no row is covered
+by a run.
+
+Each row gives what the text says now and what we ask the author to change.
+The author changes the specifications, and a row stays open until then. Rows
+E10 and E11 need no change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A controller built to the changed text is connected to revision A or
+       B, or to the 85 MHz grade, none of which carries the change. There bit
+       12 is 0 in every reply and ``flag_error`` stays 1 until reset, so the
+       controller reads every reply as clean while the pin says otherwise,
+       and waits for a clear that never comes. Both specifications now state
+       the new behaviour for the block as a whole and name no revision. Only
+       the sign-off limits name revisions A1 and B1.
+     - Serious, open
+     - Name the revisions that carry the error report, in a section of the
+       specification next to Revision B and in the interface specification's
+       section Revision B. Say that revisions A and B and the 85 MHz grade
+       keep the flag until reset with bit 12 at 0. The integration notes
+       should say how the controller knows which it has, since the reply
+       carries no revision. A constant reply bit would tell it, but only if
+       the requester lets bits 15:13 change.
+     - No run yet
+   * - E2
+     - The clear is tied to the edge at which the output register loads the
+       reply, and that load depends on ``out_ready`` in the same cycle (the
+       register loads when ``out_ready`` is 1 or ``out_valid`` is 0). The new
+       next state of ``flag_error`` therefore takes ``out_ready`` through
+       about four spare gates. In revision B, ``out_ready`` into the output
+       skid buffer is already the worst setup path, at +0.374 ns at ss
+       (Release 1.2 sign-off; Release 1.3 sign-off gives the same slack). One
+       spare ``nand2_2`` on a 250 um wire takes about 0.36 ns at ss
+       (specification, section Spare cells), and the flag flop drives a
+       west-edge pin, so the wire to it may add more. The path from the flag
+       flop to bit 12 of the output register spans the same distance, but
+       has a whole cycle.
+     - Serious, open
+     - Before the text is accepted, time both paths on the routed revision A
+       and B layouts with the spare groups that the change would use. If
+       revision B does not meet, report at the edge at which the band
+       placer's output register loads the reply, which registered state alone
+       decides, and carry bit 12 from there. The port text then reads: the
+       flag clears at an edge one or more cycles before the first offer, and
+       a setting after that edge goes to the next reply. That departs from
+       the request's wording and needs the requester's agreement.
+     - No run yet
+   * - E3
+     - A chunk header names three payload words and the sender sends five,
+       with ``in_last`` on the fifth. The parser flags the third word (no
+       ``in_last`` on the word that length names), sends three words to the
+       lane as the chunk and discards two. The codes need all five, so a
+       slot runs past the chunk's last word and the lane flags the case
+       again, many cycles later. The section Cases set at two units lists
+       only the two short chunk cases and says that every other case sets
+       the flag once.
+     - Minor, open
+     - Add a row: chunk without ``in_last`` on the word that its length
+       names; first setting by the parser at that word; second by the
+       chunk's lane at the first slot whose code runs past that word, if the
+       codes do not fit. In the row of the chunk header with ``in_last``,
+       write "the chunk's first slot (slot 32j of the group)" for "slot 0".
+     - No run yet
+   * - E4
+     - A group start for a lane whose group is open is discarded. The
+       controller then sends that group's 32 chunks: those the open group
+       still lacks close it with the wrong codes, which can give code
+       errors, and the rest are chunks to a lane with no open group, one
+       setting per chunk. One mistake thus shows in several replies, over as
+       many request intervals as its chunks span. A discarded chunk of an
+       open group does the same. Each later setting is a case of its own,
+       and the text does not say that one case can lead to others.
+     - Minor, open
+     - Add to the section Cases set at two units that a case can lead to
+       later cases, each a setting of its own, with these two examples, so
+       that the controller and the bench expect them.
+     - No run yet
+   * - E5
+     - The section Errors now says that the controller can learn of an error
+       and go on without a reset. After a discarded chunk (unknown kind,
+       length not allowed, lane of LANES or more, or words discarded behind a
+       missing ``in_last``), its group stays open with fewer than 32 chunks.
+       Every reply to a later request waits for that group, so a controller
+       built to the sentence waits for a reply that cannot come, where it
+       would have reset before.
+     - Serious, open
+     - Limit the sentence to cases that discard no chunk and no group start:
+       a dropped second request, a short configuration, code errors, chunks
+       cut short by an early ``in_last``, and chunks whose words past their
+       length run only to their own ``in_last`` (the group emits wrong pixels
+       and can be sent again). Say that any
+       other case leaves the lanes' chunk counts unknown to the controller,
+       that no reply behind the open group comes, and that the controller
+       resets. Repeat it in the integration notes.
+     - No run yet
+   * - E6
+     - The third bullet of the section Error report says that any other
+       setting is reported "by this reply or a later one". The design
+       reports a setting by the first reply first offered after its edge.
+       Since the parser answers a request only if it takes it after the
+       reply before it is transferred, a setting caused by words accepted
+       between two answered requests k-1 and k (a code error counts with its
+       chunk's words) is
+       reported by reply k-1 or reply k, never by another. The second bullet
+       also says "every setting made by a word accepted no later than the
+       last word of such a group's 32nd chunk". That fails for a code error
+       in a chunk of a group accepted after the request, which can be
+       decoded after the first offer.
+     - Minor, open
+     - Write "by the first reply first offered after the edge of the
+       setting, or the next one if the setting is at that edge". Add the
+       interval rule as the one the controller and the bench use. In the
+       second bullet, write "every setting that the parser makes at a word
+       accepted no later than".
+     - No run yet
+   * - E7
+     - Which reply reports a dropped second request? The drop, and its
+       setting, happen when the parser takes the request, one or more cycles
+       after its transfer, and the parser tests the outstanding request
+       then. A request transferred before the outstanding reply is
+       transferred but taken after it is answered, not dropped, though both
+       specifications say it is dropped. When the outstanding reply is
+       already on the bus, held by ``out_ready`` at 0, the drop is reported
+       by the next reply, not by the outstanding one. The interface row says
+       only "if it is first offered after it".
+     - Minor, open
+     - In the specification's section Status request and the interface row
+       Two status requests, say that the parser decides the drop when it
+       takes the request, and that a request sent before the previous reply
+       is transferred may be answered or dropped. Say that the outstanding
+       reply reports the drop only if it is first offered after that take,
+       as it is with a group open, and otherwise the next reply does. The
+       controller also sees the drop as a tag without a reply, ahead of the
+       reply to its next request.
+     - No run yet
+   * - E8
+     - A controller that reads ``flag_error`` only when ``flag_idle`` is 1,
+       as the sticky flag allowed, now misses every setting that a reply
+       reported in between. Neither the integration notes nor the
+       interface's ``flag_idle`` entry was changed.
+     - Minor, open
+     - In the integration notes, say that the flag clears when a reply
+       reports it (in the revisions of E1), that the controller checks bit 12
+       of every reply it takes, and that while ``flag_idle`` is 1,
+       ``flag_error`` holds exactly the settings that no reply has reported,
+       so a request at idle reports and clears them. Put the last statement
+       in the interface's section Flags too, where a bench can check it, and
+       name the error bit in the section Registers, where it lists what the
+       reply carries.
+     - No run yet
+   * - E9
+     - The interface's Flags table ends with "Otherwise it stays 1 until
+       reset", which reads as if a setting at the edge of a first offer stays
+       until reset. Its second bullet, "flag_error is 0 in the cycle of the
+       first offer, unless a case set it at that edge", cannot be checked at
+       the ports, since the edge of a setting is not specified.
+     - Minor, open
+     - Write "It stays 1 until the first offer of a reply, or until reset".
+       Replace the second bullet by checks that hold at the ports: the flag
+       falls only at the edge of a first offer or in reset, and a 1 in the
+       cycle of a first offer gives bit 12 at 1 in the next reply, or a flag
+       still at 1 at the end. The setting at the same edge cannot be forced
+       from the ports, so we ask for an assertion in the RTL on the flag's
+       next state.
+     - No run yet
+   * - E10
+     - Can the text be met without a new register? Bit 12 takes a new next
+       state in an existing flop, bit 12 of the output register: at a load,
+       ``flag_error`` when the beat loaded is a reply (status bit of the skid
+       entry or of the band placer's register), the data bit otherwise. The
+       flag's next state loses its hold term at the load of a reply. That is
+       about eight gates with two ``mux2_2``, more than one control group
+       holds, near the output skid buffer and the flags, and repeaters
+       between them. The skid entry's and the band placer's status bits have
+       no reset.
+     - None, accepted as is
+     - No change to the text. The clear term must be gated by the load
+       condition, so that the unreset status bits cannot make the flag
+       unknown after reset, and the four-state reset check must pass on the
+       changed netlist. The timing is E2.
+     - No run yet
+   * - E11
+     - We looked for a second reading and found none. A beat is never
+       withdrawn, so each reply has one first offer, and a reply that waits
+       in the skid entry is first offered when it reaches the output
+       register, as the text says. Bit 12 comes from a flop, so its cycle is
+       defined. Tag, LANES and the group count in bits 31:16 are built as
+       before, bits 63:32 and 15:13 stay 0, pixel beats are untouched, and a
+       held reply keeps bit 12 with the rest of the beat. A setting at the
+       same edge or while the reply is held is not lost, reset between a
+       case and its reply is as stated, two units setting the flag at one
+       edge give one setting as stated, and nothing stalls, so the section
+       Throughput holds.
+     - None, accepted as is
+     - No change.
+     - No run yet
+   * - E12
+     - The bench compares every reply with the model's, bit 12 included,
+       fails when ``flag_error`` falls without reset, and checks one flag
+       value per case at its end. All three fail on a correct
+       implementation, and a bench that only masks bit 12 would miss a
+       clear at the transfer, which loses the settings made while a reply is
+       held.
+     - Minor, open
+     - The interface should list what a bench checks: bit 12 against the
+       flag before each first offer, falls only at a first offer or reset,
+       the interval rule of E6 per case, one reply per case sent alone and
+       one or two for the cases at two units, and the flag at idle (E8).
+       Directed cases: a reply held by ``out_ready`` while a malformed packet
+       is sent, a drop with a group open and a drop with the reply held,
+       cut-short and unterminated chunks, and reset between a case and its
+       reply. Mutants: clear at the transfer, clear at every held edge, bit
+       12 taken after the edge.
+     - No run yet
