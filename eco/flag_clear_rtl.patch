@@ -95,12 +95,22 @@ diff -ruN a/rtl/tile_engine.sv b/rtl/tile_engine.sv
    );
  
    assign status_sent = out_valid && out_ready && out_status;
-@@ -297,7 +312,7 @@
+@@ -297,7 +312,17 @@
        flag_error <= 1'b0;
      end else begin
        flag_idle  <= idle_now;
 -      flag_error <= flag_error || parser_error || (code_error != '0);
 +      flag_error <= (flag_error && !error_reported) || parser_error || (code_error != '0);
++    end
++  end
++
++  // CHECKS
++  // A case that sets flag_error at the edge of a reply's first offer cannot be forced from the ports
++  always_ff @(posedge clk) begin
++    if (rst_async_n && !rst && !$past(rst)) begin
++      error_set_wins: assert (flag_error || !$past(parser_error || (code_error != '0)));
++      error_falls_at_report: assert (flag_error || !$past(flag_error) || $past(error_reported));
++      error_bit_reported: assert (!$past(error_reported) || (out_valid && out_status && out_data[12] == $past(flag_error)));
      end
    end
  
