@@ -182,6 +182,38 @@ The top level needs no change for the spares: they add no port, no clock sink
 and no scan flop, and the hand-off views include them as ordinary cells with
 constant inputs.
 
+Error report
+------------
+
+Revisions A1 and B1 report ``flag_error`` in bit 12 of each status reply and
+clear the flag at the reply's first offer. They are made from revisions A and B
+by a metal-only change and keep their ports, pins and budgets, with sign-off
+limits equal to the base's. Revisions A and B and the 85 MHz grade keep the
+flag until reset, with bit 12 at 0. The rules are in the specification's
+sections Error report and Revisions A1 and B1.
+
+A reply carries no revision, and a reply of revision A1 or B1 with nothing to
+report reads like one of revision A or B. The band memory controller therefore
+cannot tell from the block which behaviour it has. The top level's
+configuration must tell it, with the revision that the top level instantiates.
+
+With revision A1 or B1 the controller should work as follows:
+
+- It checks bit 12 of every reply it takes. The flag may have risen and
+  fallen since it last looked, so the pin alone no longer tells it of every
+  error.
+- It reads ``flag_error`` at ``flag_idle`` only as the settings that no reply
+  has reported. While ``flag_idle`` is 1 the flag holds exactly those, and a
+  status request sent then reports them and clears the flag. A controller that
+  reads the flag only at idle, as it could with revisions A and B, misses every
+  setting that a reply reported in between.
+- It goes on without a reset only after a case that discards no chunk and no
+  group start (the specification's section Recovery without reset). After any
+  other case it cannot know the lanes' chunk counts, a reply behind a group
+  left open never comes, and it resets the block as with revisions A and B.
+  Since bit 12 does not name the case, it goes on only where it knows from
+  what it sent that no other case can have happened.
+
 85 MHz grade
 ------------
 

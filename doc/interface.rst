@@ -127,13 +127,16 @@ Slot order within a group          Slots and tiles
 Pixel beat address and byte order  Band placement
 Output order                       Order
 Error cases and their outcome      Errors
+Error bit of a reply, its clear    Error report, Revisions A1 and B1
 =================================  ======================================
 
 Registers
 ~~~~~~~~~
 
 The configuration is the only state that a packet writes. It cannot be read
-back, and the status reply carries the group count and LANES instead.
+back, and the status reply carries the group count and LANES instead. In
+revisions A1 and B1 the reply also carries the error bit, bit 12, which reports
+``flag_error`` and clears it (the specification's section Error report).
 
 ===================  ======  ===========  ===============================
 Field                Width   After reset  Written by
@@ -161,32 +164,43 @@ Flag         Meaning
 flag_idle    1 when no packet is in progress, no group is open or in flight,
              no status request is outstanding and the output holds no beat.
              It comes from a flop, so it follows that state by one cycle.
-flag_error   Set by any case of the specification's section Errors. Bit 12
-             of a status reply is ``flag_error`` in the cycle before the
-             reply is first offered, and the flag clears at the edge of that
-             first offer unless a case sets it again at the same edge.
-             Otherwise it stays 1 until reset.
+             In revisions A1 and B1, while it is 1, ``flag_error`` holds
+             exactly the settings that no reply has reported.
+flag_error   Set by any case of the specification's section Errors. In
+             revisions A1 and B1, bit 12 of a status reply is ``flag_error``
+             in the cycle before the reply is first offered, and the flag
+             clears at the edge of that first offer unless a case sets it
+             again at the same edge. It stays 1 until the first offer of a
+             reply, or until reset. In revisions A and B and the 85 MHz
+             grade it stays 1 until reset, and bit 12 is 0.
 ===========  ===============================================================
 
 A reply is first offered in the first cycle in which ``out_valid`` is 1 with
 the reply on the output bus, which follows a cycle in which ``out_valid`` was 0
 or the beat before was transferred. The output flops load at the edge between
-the two cycles. So in cycle terms, with F the value of ``flag_error`` in the
-cycle before the first offer:
+the two cycles. Let F be the value of ``flag_error`` in the cycle before the
+first offer. In revisions A1 and B1 these hold at the ports, and a testbench
+can check each of them:
 
 - ``out_data[12]`` of the reply is F in every cycle in which the reply is on
   the bus.
-- ``flag_error`` is 0 in the cycle of the first offer, unless a case set it
-  at that edge. A 1 there is reported by the next reply, or is still on
-  ``flag_error``.
-- ``flag_error`` falls only at the edge of a first offer, or in reset.
+- ``flag_error`` falls only at the edge of a first offer of a reply, or in
+  reset. It does not fall at the later edges at which the reply waits with
+  ``out_ready`` at 0, nor at its transfer.
+- A 1 on ``flag_error`` in the cycle of a first offer gives bit 12 at 1 in
+  the next reply, or a flag still at 1 at the end of the case.
+- While ``flag_idle`` is 1, ``flag_error`` is 1 exactly when a setting has not
+  yet been reported by a reply, and a request sent then reports it.
+- Each setting of a case is reported by a reply that the specification's
+  interval rule allows (section Error report). A case sent alone, with one
+  request after its last word, shows in that one reply. The cases of the
+  sections Cases set at two units and Cases that lead to later cases can show
+  in more than one reply when requests come between their words.
 
 The cycle in which ``flag_error`` rises after the word or code that causes it
-is not specified. Which reply reports a setting, and the cases that can show
-in two replies, are given in the specification's sections Error report and
-Cases set at two units. A testbench checks the flag at each first offer as
-above, and at the end of each case, where it holds the settings that no reply
-has reported.
+is not specified, so a case that sets the flag at the edge of a first offer
+cannot be told at the ports from one that sets it just after. The RTL of
+revisions A1 and B1 asserts that such a setting keeps the flag at 1.
 
 Reset at the ports
 ------------------
@@ -249,13 +263,20 @@ one resource, with the outcome or a note that the order is free.
        before the request and comes ahead of every beat of groups accepted
        after it.
    * - Two status requests
-     - One may be outstanding, from its acceptance until its reply beat is
-       transferred. A request accepted while another is outstanding is dropped
-       with no reply and sets ``flag_error``. The parser never waits on a
-       request, so chunks behind it keep flowing to the open groups. The
-       outstanding request's reply reports the drop if it is first offered
-       after it, as it is whenever a group accepted before that request is
-       still open when the second request is accepted.
+     - One may be outstanding, from the edge at which the parser takes it
+       until its reply beat is transferred. The parser takes a request one or
+       more cycles after its transfer and decides then. A request taken while
+       another is outstanding is dropped with no reply and sets
+       ``flag_error``, so a request sent before the previous reply is
+       transferred may be answered or dropped. The parser never waits on a
+       request, so chunks behind it keep flowing to the open groups. In
+       revisions A1 and B1 the outstanding reply reports the drop if it is
+       first offered after the parser takes the dropped request. It is
+       whenever a group accepted before the outstanding request is still open
+       when the second request is accepted. If the outstanding reply is
+       already on the bus, held by ``out_ready`` at 0, the next reply reports
+       the drop. The controller also sees the drop as a tag without a reply,
+       ahead of the reply to its next request.
    * - Two groups for one lane
      - A group start for a lane whose group is still open (fewer than 32 of
        its chunks accepted) is an error. It is discarded and sets
@@ -283,20 +304,21 @@ one resource, with the outcome or a note that the order is free.
      - Both are emitted, in the order of their group starts. The beats of the
        later group are transferred last, so with the controller writing in
        order they are the ones that stay in the band memory.
-   * - Error case against the first offer of a reply
+   * - Error case against the first offer of a reply (revisions A1 and B1)
      - The reply is first offered at the edge at which the output register
        loads it. Its bit 12 is ``flag_error`` of the cycle before that edge,
        and ``flag_error`` clears at that edge. A case that sets the flag at
        the same edge wins, so ``flag_error`` stays 1 and the next reply
-       reports that case. No setting is lost and none is reported twice,
-       except for the cases set at two units.
-   * - Error case against a reply held by ``out_ready``
+       reports that case. No setting is lost and none is reported twice. A
+       case set at two units, or one that leads to later cases, can still
+       show in two or more replies.
+   * - Error case against a reply held by ``out_ready`` (revisions A1 and B1)
      - ``flag_error`` clears only at the edge of the first offer, not at the
        edges at which the reply waits with ``out_ready`` at 0. Bit 12 does
        not change while the reply is held, like the rest of the beat. A case
        that sets the flag while the reply is held leaves ``flag_error`` at 1
        for the next reply.
-   * - Reset between an error case and its reply
+   * - Reset between an error case and its reply (revisions A1 and B1)
      - Reset clears ``flag_error`` and drops every request and reply not yet
        transferred, a reply held on the bus included. The setting is reported
        by no reply. A reply to a request accepted after reset reports only
@@ -314,3 +336,18 @@ Revision B moves every ``out_*`` pin, ``out_ready`` included, to the east
 third of the north edge in the same order (groups 2 to 4 without the
 ``in_data`` bytes). The ``in_*`` pins stay where they are. The budget of every
 ``in_*`` and ``out_*`` port becomes 6.5 ns. Nothing else at the ports changes.
+
+Revisions A1 and B1
+-------------------
+
+Revisions A1 and B1 are revisions A and B with the error report, made by a
+metal-only change (the specification's section Revisions A1 and B1). Their
+ports, pins and budgets are those of revisions A and B. Only two things differ
+at the ports: bit 12 of a status reply reports ``flag_error``, and the flag
+falls at the first offer of a reply. Revisions A and B and the 85 MHz grade
+keep bit 12 at 0 and the flag until reset.
+
+A reply carries no revision, and one from revision A1 or B1 with nothing to
+report reads like a reply of revision A or B. The controller cannot tell the
+revisions apart at the ports, so the top level's configuration tells it which
+one it is connected to.

@@ -88,10 +88,15 @@ Header bits 7:0 hold a tag. The engine answers with one reply beat on the
 output bus, placed after every beat of every group accepted before the
 request and ahead of every beat of groups accepted after it.
 
-At most one request may be outstanding. A request is outstanding from its
-acceptance until its reply beat is accepted on the output bus. A request that
-arrives while another is outstanding sets ``flag_error`` and is dropped
-without a reply. The parser never waits on a request, so chunks that follow it
+At most one request may be outstanding. A request is outstanding from the edge
+at which the parser takes it from the input skid buffer until its reply beat is
+transferred on the output bus. The parser takes a request one or more cycles
+after its transfer on the input bus, and it decides then. A request taken while
+another is outstanding sets ``flag_error`` and is dropped without a reply. A
+request sent before the previous reply has been transferred may therefore be
+answered or dropped, as the timing of the two buses decides. The controller
+sees a dropped request as a tag that gets no reply, ahead of the reply to its
+next request. The parser never waits on a request, so chunks that follow it
 keep flowing to the open groups.
 
 Reply beat (``out_status`` = 1, ``out_last`` = 1, ``out_addr`` = 0):
@@ -101,8 +106,9 @@ Bits       Field
 =========  ===========================================================
 7:0        tag of the request
 11:8       LANES
-12         error: ``flag_error`` in the cycle before the reply is first
-           offered on the output bus (section Error report)
+12         error, in revisions A1 and B1: ``flag_error`` in the cycle
+           before the reply is first offered on the output bus (section
+           Error report). Zero in revisions A and B and the 85 MHz grade
 31:16      group starts accepted (not discarded) since reset and before the
            request, modulo 2^16
 63:32,     zero
@@ -317,11 +323,10 @@ order 0 to 3, skipping those outside the band.
 Errors
 ------
 
-``flag_error`` is set by any of the cases below. It stays set until a status
-reply reports it, as described under Error report, or until reset. The band
-memory controller can thus learn of an error, a dropped second status request
-say, and go on without a reset, which would drop every group in flight of every
-separation.
+``flag_error`` is set by any of the cases below. In revisions A1 and B1 it
+stays set until a status reply reports it, as described under Error report, or
+until reset. In revisions A and B and the 85 MHz grade it stays set until reset,
+and bit 12 of every reply is 0 (section Revisions A1 and B1).
 
 ====================================  =======================================================
 Case                                  What happens
@@ -373,32 +378,48 @@ bit 12 is pixel data. Reset clears ``flag_error`` and drops every request and
 reply not yet transferred, so a setting made before a reset is reported by no
 reply.
 
-Between resets, every setting of the flag is therefore reported by exactly
-one reply, or is still on ``flag_error``. Several settings between two offers
-show as one bit. Which reply reports a setting follows from the order of the
-two buses:
+Between resets, every setting of the flag is therefore reported by the first
+reply first offered after the edge of the setting, or by the next one if the
+setting is at that edge. Until then it is on ``flag_error``. Several settings
+between two first offers show as one bit.
 
-- A reply reports, unless an earlier reply did, every setting made by a word
-  accepted before its request or by the request itself (a request without
-  ``in_last``).
+Which reply that is follows from the order of the two buses. Number the
+answered requests 1, 2 and so on in the order of acceptance. A setting is
+caused by a word: the parser's by the word in error, a dropped request by the
+request, and a code error by the words of its chunk.
+
+- The parser answers a request only if it takes it after the previous reply
+  has been transferred. A setting caused by words accepted after request k-1
+  and no later than request k is therefore reported by reply k-1 or reply k,
+  and never by another. A setting caused by words accepted no later than
+  request 1 is reported by reply 1. This interval rule is the one that the
+  controller and a testbench use.
 - A reply is first offered only after every group accepted before its request
-  has been decoded to its last slot, also a group with no tile in the band. It
-  therefore also reports, unless an earlier reply did, every code error of
-  such a group and every setting made by a word accepted no later than the
-  last word of such a group's 32nd chunk. The dropped second request of a
-  burst of two sent while groups are open is such a setting.
-- Any other setting may come before or after the first offer, as the timing
-  of the two buses decides. It is reported by this reply or a later one, or is
-  still on ``flag_error``.
+  has been decoded to its last slot, also a group with no tile in the band.
+  Reply k therefore reports, unless reply k-1 did, every code error of such a
+  group, and every setting that the parser makes at a word accepted no later
+  than the last word of such a group's 32nd chunk.
+- A dropped request is a setting of the parser, made when the parser takes the
+  request. The outstanding reply reports it if it is first offered after that
+  edge, as it is whenever a group accepted before the outstanding request is
+  still open when the dropped request is accepted. If the outstanding reply is
+  already on the bus, held by ``out_ready`` at 0, the next reply reports the
+  drop.
+- Otherwise the timing of the two buses decides between reply k-1 and reply
+  k. A setting caused by words accepted
+  after the last answered request is reported by the next reply, or is still
+  on ``flag_error``.
 
 Cases set at two units
 ~~~~~~~~~~~~~~~~~~~~~~
 
-One case can set the flag at two units, at two edges some cycles apart. A reply
-first offered between the two edges reports the first setting, and the second
-is reported by a later reply or stays on ``flag_error``. Such a case can
-therefore show in two replies, and a testbench must accept that for the
-cases below:
+A case can show in two or more replies in two ways. It can set the flag at two
+units, or it can lead to later cases. This section and the next list every
+such case, and a testbench must accept more than one reply for them.
+
+The cases below set the flag at two units, at two edges some cycles apart. A
+reply first offered between the two edges reports the first setting, and the
+second is reported by a later reply or stays on ``flag_error``.
 
 =======================================  ===================  ===================================
 Case                                     First setting        Second setting
@@ -406,14 +427,67 @@ Case                                     First setting        Second setting
 Chunk with in_last before the word that  Parser, at the word  The chunk's lane, at the first slot
 its length names                         with in_last         whose code runs past the last word
                                                               received, if the codes do not fit
-Chunk header with in_last (no payload    Parser, at the       The chunk's lane, at slot 0, which
-word)                                    header               decodes the zero word that the
+Chunk header with in_last (no payload    Parser, at the       The chunk's lane, at the chunk's
+word)                                    header               first slot (slot 32j of the group),
+                                                              which decodes the zero word that the
                                                               parser sends as four leading zeros
+Chunk without in_last on the word that   Parser, at that      The chunk's lane, at the first slot
+its length names                         word                 whose code runs past that word, if
+                                                              the codes do not fit
 =======================================  ===================  ===================================
 
 Every other case sets the flag at one unit and once. A code error sets it once
 per chunk, at the first slot in error, and the parser sets it once per word in
 error. Two cases that set the flag at the same edge show as one setting.
+
+Cases that lead to later cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A case can lead to later cases, each a setting of its own that the interval
+rule places by its own words. One mistake of the controller can then show in as
+many replies as the request intervals that those words span.
+
+- A case that discards a group start, or a chunk of an open group, leaves the
+  lane's chunk count different from the controller's. This holds also for a
+  group start or chunk among the words discarded up to ``in_last``. After a
+  discarded group start, the 32 chunks that the controller sends for the new
+  group first complete the open group, where their codes can give code errors,
+  and the rest go to a lane with no open group and are discarded, one setting
+  each. After a discarded chunk the group stays open one chunk short, so the
+  next group start for the lane is discarded as a group start to an open lane,
+  and its chunks follow as above.
+- A code error, or a chunk whose slots past its last word decode with M = 0,
+  leaves the group's statistics and pixels different from the encoder's. Later
+  chunks of the same group can then give code errors of their own, one per
+  chunk.
+
+No other case leads to a later one.
+
+Recovery without reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+In revisions A1 and B1 the band memory controller learns of an error from a
+reply and can go on without a reset, which would drop every group in flight of
+every separation. That holds only after a case that discards no chunk and no
+group start:
+
+- a dropped second status request
+- a configuration cut short by ``in_last``, which keeps the words accepted
+- code errors
+- a chunk cut short by ``in_last``
+- a packet without ``in_last`` on the word that its length names, whose
+  further words run only to its own ``in_last``
+
+In these cases every group still gets its 32 chunks and every reply comes. A
+group with a code error or a short chunk emits wrong pixels, and the controller
+can send it again. Any other case leaves the lanes' chunk counts unknown to the
+controller. A group may then stay open with fewer than 32 chunks, no reply
+behind it comes, and the controller must reset the block.
+
+Bit 12 does not say which case set the flag. The controller can go on only
+where it knows from what it sent that no other case can have happened, for
+example when it sent a request before the previous reply and no packet of its
+own can be malformed.
 
 Idle
 ----
@@ -421,6 +495,12 @@ Idle
 ``flag_idle`` is 1 when no packet is in progress, no group is open or in
 flight, no status request is outstanding and the output holds no beat. It is
 registered, so it follows the state by one cycle.
+
+In revisions A1 and B1, while ``flag_idle`` is 1, ``flag_error`` holds exactly
+the settings that no reply has reported. A status request sent then reports
+them in its bit 12 and clears the flag. A controller that reads ``flag_error``
+only at idle, as it could with the sticky flag, misses every setting that a
+reply reported in between.
 
 Throughput
 ----------
@@ -953,3 +1033,38 @@ with under 0.5 ns of slew, so the moved port buffer and two repeaters cost
 about 1.5 ns and keep every net under the 0.75 ns slew limit. ``in_valid``
 keeps its pin, so its path loses the full 1.5 ns of budget and becomes the
 worst port path of revision B.
+
+Revisions A1 and B1
+-------------------
+
+Revisions A1 and B1 carry the error report of the section Error report. Each is
+made from the routed database of its base, revision A or revision B, by a
+metal-only ECO on the spare cells (section Spare cells). It keeps its base's
+base layers, pins, clock tree and port budgets, and its sign-off limits,
+``signoff/tile_engine_reva1.limits.toml`` and
+``signoff/tile_engine_revb1.limits.toml``, equal the base's.
+
+No register is added, since the spare groups hold no flop. Two existing flops
+take a new next state, ``flag_error`` and bit 12 of the output skid buffer's
+output register. At a load of a reply, bit 12 takes ``flag_error`` and the flag
+loses its hold term. One mapping needs at most two ``mux2_2``, two ``nand2_2``
+and one ``inv_2``, with repeaters where the wires are long. The clear takes
+``out_ready`` through the output register's load, so the ECO times that path on
+both routed layouts.
+
+Revisions A and B and the 85 MHz grade keep the earlier behaviour and are not
+changed:
+
+==========================  ==============================  ==============================
+Revision                    Bit 12 of a reply               ``flag_error`` falls
+==========================  ==============================  ==============================
+A, B, 85 MHz grade          0                               in reset only
+A1, B1                      ``flag_error`` in the cycle     at the first offer of a reply,
+                            before the first offer          or in reset
+==========================  ==============================  ==============================
+
+The reply carries no revision. Bits 15:12 are 0 in every reply of revisions A
+and B and the grade, and a reply of revision A1 or B1 with no setting to report
+reads the same. The band memory controller therefore cannot tell the revisions
+apart from the replies or the flags, and the top level's configuration must
+tell it which behaviour it is connected to.
