@@ -214,17 +214,19 @@ by a run.
 
 Each row gives what the text says now and what we ask the author to change.
 The author changes the specifications, and a row stays open until then. Rows
-E10 and E11 need no change.
+E10 and E11 need no change. The last column gives the author's answer and the
+commit that carries it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 9 31 20
+   :widths: 5 28 8 24 15 20
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Disposition
    * - E1
      - A controller built to the changed text is connected to revision A or
        B, or to the 85 MHz grade, none of which carries the change. There bit
@@ -233,7 +235,7 @@ E10 and E11 need no change.
        and waits for a clear that never comes. Both specifications now state
        the new behaviour for the block as a whole and name no revision. Only
        the sign-off limits name revisions A1 and B1.
-     - Serious, open
+     - Serious, closed
      - Name the revisions that carry the error report, in a section of the
        specification next to Revision B and in the interface specification's
        section Revision B. Say that revisions A and B and the 85 MHz grade
@@ -242,6 +244,14 @@ E10 and E11 need no change.
        carries no revision. A constant reply bit would tell it, but only if
        the requester lets bits 15:13 change.
      - No run yet
+     - Closed in cd8514f. The specification has a section Revisions A1 and
+       B1 after Revision B, with a table of bit 12 and the flag's fall per
+       revision, and its reply table and section Errors name the revisions.
+       The interface specification names them in Flags and in a section of
+       its own, and the integration notes in a section Error report. The
+       controller cannot tell the revisions from a reply, so the top level's
+       configuration tells it. No constant reply bit was added, since bits
+       15:13 stay 0.
    * - E2
      - The clear is tied to the edge at which the output register loads the
        reply, and that load depends on ``out_ready`` in the same cycle (the
@@ -265,6 +275,8 @@ E10 and E11 need no change.
        a setting after that edge goes to the next reply. That departs from
        the request's wording and needs the requester's agreement.
      - No run yet
+     - Open, for the layout engineer. Timed on the routed layouts by the
+       ECO.
    * - E3
      - A chunk header names three payload words and the sender sends five,
        with ``in_last`` on the fifth. The parser flags the third word (no
@@ -274,13 +286,16 @@ E10 and E11 need no change.
        again, many cycles later. The section Cases set at two units lists
        only the two short chunk cases and says that every other case sets
        the flag once.
-     - Minor, open
+     - Minor, closed
      - Add a row: chunk without ``in_last`` on the word that its length
        names; first setting by the parser at that word; second by the
        chunk's lane at the first slot whose code runs past that word, if the
        codes do not fit. In the row of the chunk header with ``in_last``,
        write "the chunk's first slot (slot 32j of the group)" for "slot 0".
      - No run yet
+     - Closed in cd8514f. The row of the chunk without ``in_last`` on the
+       word that its length names is added, and the empty chunk's second
+       setting is at the chunk's first slot (slot 32j of the group).
    * - E4
      - A group start for a lane whose group is open is discarded. The
        controller then sends that group's 32 chunks: those the open group
@@ -290,11 +305,14 @@ E10 and E11 need no change.
        many request intervals as its chunks span. A discarded chunk of an
        open group does the same. Each later setting is a case of its own,
        and the text does not say that one case can lead to others.
-     - Minor, open
+     - Minor, closed
      - Add to the section Cases set at two units that a case can lead to
        later cases, each a setting of its own, with these two examples, so
        that the controller and the bench expect them.
      - No run yet
+     - Closed in cd8514f. A section Cases that lead to later cases gives
+       the discarded group start and the discarded chunk, and code errors of
+       later chunks of a group after a code error or a short chunk.
    * - E5
      - The section Errors now says that the controller can learn of an error
        and go on without a reset. After a discarded chunk (unknown kind,
@@ -303,7 +321,7 @@ E10 and E11 need no change.
        Every reply to a later request waits for that group, so a controller
        built to the sentence waits for a reply that cannot come, where it
        would have reset before.
-     - Serious, open
+     - Serious, closed
      - Limit the sentence to cases that discard no chunk and no group start:
        a dropped second request, a short configuration, code errors, chunks
        cut short by an early ``in_last``, and chunks whose words past their
@@ -313,6 +331,11 @@ E10 and E11 need no change.
        that no reply behind the open group comes, and that the controller
        resets. Repeat it in the integration notes.
      - No run yet
+     - Closed in cd8514f. The claim is now the section Recovery without
+       reset, limited to the five cases that discard no chunk and no group
+       start. Any other case needs a reset, and since bit 12 does not name
+       the case the controller goes on only where it knows what it sent. The
+       integration notes repeat it.
    * - E6
      - The third bullet of the section Error report says that any other
        setting is reported "by this reply or a later one". The design
@@ -326,13 +349,19 @@ E10 and E11 need no change.
        last word of such a group's 32nd chunk". That fails for a code error
        in a chunk of a group accepted after the request, which can be
        decoded after the first offer.
-     - Minor, open
+     - Minor, closed
      - Write "by the first reply first offered after the edge of the
        setting, or the next one if the setting is at that edge". Add the
        interval rule as the one the controller and the bench use. In the
        second bullet, write "every setting that the parser makes at a word
        accepted no later than".
      - No run yet
+     - Closed in cd8514f. The section Error report gives the first reply
+       first offered after the setting's edge and the interval rule (reply
+       k-1 or k), and its second bullet covers the parser's settings only.
+       The model is unchanged. It predicts at most one reply per case, and
+       its test of a setting before the reply already follows both
+       rules.
    * - E7
      - Which reply reports a dropped second request? The drop, and its
        setting, happen when the parser takes the request, one or more cycles
@@ -343,7 +372,7 @@ E10 and E11 need no change.
        already on the bus, held by ``out_ready`` at 0, the drop is reported
        by the next reply, not by the outstanding one. The interface row says
        only "if it is first offered after it".
-     - Minor, open
+     - Minor, closed
      - In the specification's section Status request and the interface row
        Two status requests, say that the parser decides the drop when it
        takes the request, and that a request sent before the previous reply
@@ -353,12 +382,18 @@ E10 and E11 need no change.
        controller also sees the drop as a tag without a reply, ahead of the
        reply to its next request.
      - No run yet
+     - Closed in cd8514f. The section Status request and the row Two status
+       requests say that the parser decides at its take, that an early
+       request may be answered or dropped, which reply reports the drop, and
+       that the drop shows as a tag without a reply. The model drops a
+       request only while a group ahead of the outstanding one is open, so it
+       is unchanged.
    * - E8
      - A controller that reads ``flag_error`` only when ``flag_idle`` is 1,
        as the sticky flag allowed, now misses every setting that a reply
        reported in between. Neither the integration notes nor the
        interface's ``flag_idle`` entry was changed.
-     - Minor, open
+     - Minor, closed
      - In the integration notes, say that the flag clears when a reply
        reports it (in the revisions of E1), that the controller checks bit 12
        of every reply it takes, and that while ``flag_idle`` is 1,
@@ -368,13 +403,16 @@ E10 and E11 need no change.
        name the error bit in the section Registers, where it lists what the
        reply carries.
      - No run yet
+     - Closed in cd8514f. The specification's section Idle, the interface's
+       Flags and Registers, and the integration notes' section Error
+       report.
    * - E9
      - The interface's Flags table ends with "Otherwise it stays 1 until
        reset", which reads as if a setting at the edge of a first offer stays
        until reset. Its second bullet, "flag_error is 0 in the cycle of the
        first offer, unless a case set it at that edge", cannot be checked at
        the ports, since the edge of a setting is not specified.
-     - Minor, open
+     - Minor, closed
      - Write "It stays 1 until the first offer of a reply, or until reset".
        Replace the second bullet by checks that hold at the ports: the flag
        falls only at the edge of a first offer or in reset, and a 1 in the
@@ -382,7 +420,16 @@ E10 and E11 need no change.
        still at 1 at the end. The setting at the same edge cannot be forced
        from the ports, so we ask for an assertion in the RTL on the flag's
        next state.
-     - No run yet
+     - Lint and the bench on a copy with the RTL patch. No assertion fires,
+       and 11 of 12 runs pass. The protocol run stops at status2, which the
+       bench still checks against the old behaviour, so its last case did
+       not run. A mutant without bit 12 and one that clears at the transfer each fire
+       an assertion in the reset run.
+     - Closed in cd8514f and 086f82c. The Flags entry reads "until the first
+       offer of a reply, or until reset", and the bullets are checks that
+       hold at the ports. The RTL patch asserts the flag's next state
+       (``error_set_wins``, ``error_falls_at_report``,
+       ``error_bit_reported``).
    * - E10
      - Can the text be met without a new register? Bit 12 takes a new next
        state in an existing flop, bit 12 of the output register: at a load,
@@ -398,7 +445,15 @@ E10 and E11 need no change.
        condition, so that the unreset status bits cannot make the flag
        unknown after reset, and the four-state reset check must pass on the
        changed netlist. The timing is E2.
-     - No run yet
+     - Lint and the bench on a copy with the RTL patch. No assertion fires,
+       and 11 of 12 runs pass. The protocol run stops at status2, which the
+       bench still checks against the old behaviour, so its last case did
+       not run. A mutant without bit 12 and one that clears at the transfer each fire
+       an assertion in the reset run.
+     - Accepted. The clear is gated by the load, since the patch's
+       ``report_load`` includes the output register's ``load`` and a beat to
+       load. The assertions of E9 were added in 086f82c. The four-state reset
+       check runs on the ECO netlist with the ECO.
    * - E11
      - We looked for a second reading and found none. A beat is never
        withdrawn, so each reply has one first offer, and a reply that waits
@@ -414,6 +469,7 @@ E10 and E11 need no change.
      - None, accepted as is
      - No change.
      - No run yet
+     - Accepted, no change.
    * - E12
      - The bench compares every reply with the model's, bit 12 included,
        fails when ``flag_error`` falls without reset, and checks one flag
@@ -432,3 +488,5 @@ E10 and E11 need no change.
        reply. Mutants: clear at the transfer, clear at every held edge, bit
        12 taken after the edge.
      - No run yet
+     - Open, bench. The checks at the ports that it asks of the interface
+       specification are in cd8514f.
