@@ -1,0 +1,262 @@
+diff -ruN a/model/gen_cases.py b/model/gen_cases.py
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -249,10 +249,69 @@
+             turn += 1
+ 
+ 
++# ERROR REPORT
++
++class PacedEngine(Engine):
++    """The engine as the bench drives it. A request that the case answers waits on the bus
++    until every earlier reply has been transferred, so once no group ahead of the earlier
++    request is open it is answered, not dropped."""
++
++    def status(self, tag):
++        previous = self.last_status
++        if previous is not None and not any(g.chunks < CHUNKS and g.tiles_in_band() for g in previous.waiting):
++            self.last_status = None
++        super().status(tag)
++
++    def surely_after(self, setting, index):
++        """Whether a setting comes after the first offer of reply index: it is made by a word
++        accepted no earlier than the next request, which waits until that reply has left."""
++        replies = self.replies()
++        return index + 1 < len(replies) and setting[0] >= replies[index + 1].word
++
++    def error_report(self):
++        """For each reply (bit 12, bit 12 left to bus timing, a setting may land at the edge of
++        its first offer, it and the reply before report one setting between them), and the
++        end value of flag_error with whether bus timing decides it."""
++        replies = self.replies()
++        settings = self.settings
++
++        def before(setting, index):
++            return index < 0 or self.surely_before(setting, replies[index])
++
++        def after(setting, index):
++            return index < 0 or self.surely_after(setting, index)
++
++        def candidates(index):
++            return {i for i, s in enumerate(settings) if not after(s, index) and not (index > 0 and before(s, index - 1))}
++
++        report = []
++        for index in range(len(replies)):
++            possible = candidates(index)
++            sure = {i for i in possible if before(settings[i], index) and after(settings[i], index - 1)}
++            open_edge = any(not before(settings[i], index) for i in possible)
++            free = not sure and bool(possible)
++            pair = False
++            if index > 0 and report[-1][1]:
++                both = possible | candidates(index - 1)
++                pair = (len(both) == 1 and before(settings[min(both)], index)
++                        and after(settings[min(both)], index - 2))
++            report.append((int(bool(sure)), free, open_edge, pair))
++        if not replies:
++            end = (int(self.error), False)
++        elif all(before(s, len(replies) - 1) for s in settings):
++            end = (0, False)
++        else:
++            end = (0, True)
++        return report, end
++
++    def reply_errors(self):
++        return [bit for bit, _, _, _ in self.error_report()[0]]
++
++
+ # CASE CHECKS
+ 
+ def run_engine(stream):
+-    engine = Engine()
++    engine = PacedEngine()
+     engine.run([(data, last) for _, last, data in stream.words])
+     return engine
+ 
+@@ -856,12 +915,107 @@
+     return stream, engine
+ 
+ 
++# ERROR REPORT CASES
++
++def case_report():
++    """Three error cases before a status request and a code error of the group ahead of it sent
++    after it: the reply reports them, and the next reply reports none."""
++    rng = random.Random(9001)
++    stream = Stream()
++    stream.config(0, 4, 1, separations(rng))
++
++    def damage(job, state, words):
++        return replace_code(job, state, 5, 0b0000_1011_0110, 12)[0]
++
++    ahead = stream.start(0, Job(0, 0, 0, contone_group(rng, 2, 10), damage={20: damage}))
++    for _ in range(8):
++        stream.chunk(0, ahead)
++    stream.packet([header(15, 0)])
++    stream.packet([header(3, 1, lane=1), group_word(1, 0, 0, 0)])
++    stream.packet([group_word(0, 1, 4, 0)])
++    stream.status(0x31)
++    while not ahead.done():
++        stream.chunk(0, ahead)
++    stream.status(0x32, idle=40)
++    engine = run_engine(stream)
++    check_lossless(engine, stream, skip=(0,))
++    assert fault_reasons(engine) == ["unknown kind", "length", "group start to an open lane",
++                                     "code: four leading zeros"]
++    report, end = engine.error_report()
++    assert report == [(1, False, False, False), (0, False, False, False)] and end == (0, False)
++    return stream, engine
++
++
++def case_short_chunk():
++    """Chunk header with in_last for a group behind a status request, sent while the group ahead
++    is open: the reply reports the parser's setting, and the lane's comes before or after it."""
++    rng = random.Random(9002)
++    stream = Stream()
++    stream.config(0, 8, 1, separations(rng))
++    ahead = stream.start(0, Job(0, 0, 0, contone_group(rng, 2, 10)))
++    stream.status(0x41)
++    behind = stream.start(1, Job(1, 4, 0, contone_group(rng, 2, 10), cut={CHUNKS - 1: 0}))
++    for _ in range(CHUNKS - 1):
++        stream.chunk(1, behind)
++    for _ in range(10):
++        stream.chunk(0, ahead)
++    stream.chunk(1, behind)
++    while not ahead.done():
++        stream.chunk(0, ahead)
++    stream.status(0x42, idle=40)
++    engine = run_engine(stream)
++    check_lossless(engine, stream, skip=(1,))
++    assert fault_reasons(engine) == ["early in_last", "code: code runs past the chunk"]
++    report, end = engine.error_report()
++    assert report == [(1, False, True, False), (0, True, False, False)] and end == (0, False)
++    return stream, engine
++
++
++def case_error_timing():
++    """Pairs of status requests with an unknown kind between them, 0 to 63 cycles after the
++    first: one of the two replies reports it, and some land on a first offer or a held reply."""
++    stream = Stream()
++    for gap in range(64):
++        stream.status(2 * gap)
++        stream.packet([header(15, 0)], idle=gap)
++        stream.status(2 * gap + 1)
++    engine = run_engine(stream)
++    assert fault_reasons(engine) == ["unknown kind"] * 64
++    report, end = engine.error_report()
++    assert report == [(0, True, True, False), (0, True, False, True)] * 64 and end == (0, False)
++    return stream, engine
++
++
++def case_report_reset():
++    """Traffic for the reset test: an error case, then a status request behind eight groups,
++    so a reset in mid-traffic falls between the error and its reply."""
++    rng = random.Random(9004)
++    stream = Stream()
++    stream.config(0, 8, 2, separations(rng))
++    stream.packet([header(0, 0)])
++
++    def hook(stream, turn, lane):
++        if (turn, lane) == (CHUNKS + 6, 0):
++            stream.status(0x51)
++
++    jobs = {lane: [Job(lane, 4 * (lane % 2), lane // 2, contone_group(rng)) for _ in range(4)]
++            for lane in range(LANES)}
++    stream.press(jobs, hook=hook)
++    engine = run_engine(stream)
++    check_lossless(engine, stream)
++    assert fault_reasons(engine) == ["unknown kind"]
++    status = engine.replies()
++    assert len(status) == 1 and len(status[0].ahead) == 2 * LANES
++    report, end = engine.error_report()
++    assert report == [(1, False, False, False)] and end == (0, False)
++    return stream, engine
++
++
+ # CASE TABLE
+ 
+-# A case holds at most one status request that gets a reply, because whether an earlier reply
+-# has left the output bus depends on the bench's backpressure. A second request is sent only
+-# while a group ahead of the first is still open, where its drop is certain. The engine model
+-# raises TimingDependent for anything else.
++# The bench holds a request that the case answers until every earlier reply has left the output
++# bus, so a case may hold several. A second request is dropped only when it is sent while a
++# group ahead of the first is still open, where its drop is certain whatever the backpressure.
+ 
+ CASES = [
+     ("workload", case_workload),
+@@ -890,6 +1044,10 @@
+     ("small", case_small),
+     ("clamp", case_clamp),
+     ("count", case_count),
++    ("report", case_report),
++    ("short_chunk", case_short_chunk),
++    ("error_timing", case_error_timing),
++    ("report_reset", case_report_reset),
+ ]
+ 
+ 
+@@ -929,11 +1087,21 @@
+     with open(os.path.join(folder, "input.hex"), "w") as handle:
+         handle.write(title + "\n".join(lines) + "\n")
+ 
+-    lines = ["%024x" % (status << 89 | last << 88 | addr << 64 | data) for status, last, addr, data in beats]
++    # Above the beat, a reply line holds how the bench judges its error bit: bit 90 bit 12 is
++    # left to bus timing, bit 91 a setting may land at the edge of its first offer, bit 92 it
++    # and the reply before report one setting between them.
++    report, (end_error, end_free) = engine.error_report()
++    marks = iter([free | open_edge << 1 | pair << 2 for _, free, open_edge, pair in report])
++    lines = []
++    for status, last, addr, data in beats:
++        mark = next(marks) if status else 0
++        lines.append("%024x" % (mark << 90 | status << 89 | last << 88 | addr << 64 | data))
+     with open(os.path.join(folder, "expect.hex"), "w") as handle:
+         handle.write(title + "\n".join(lines) + "\n")
+ 
+-    meta = [len(stream.words), len(beats), int(engine.error), pixel_beats, LANES, 0, 0, 0]
++    # Line 2 is flag_error at the end, line 5 bit 0 whether the case sets it at all and bit 1
++    # whether bus timing decides its end value.
++    meta = [len(stream.words), len(beats), end_error, pixel_beats, LANES, int(engine.error) | end_free << 1, 0, 0]
+     with open(os.path.join(folder, "meta.hex"), "w") as handle:
+         handle.write(title + "\n".join("%08x" % value for value in meta) + "\n")
+ 
+@@ -943,7 +1111,7 @@
+         "words": len(stream.words),
+         "beats": len(beats),
+         "pixel_beats": pixel_beats,
+-        "error": int(engine.error),
++        "error": end_error,
+         "bpp": 64.0 * sum(stream.chunk_lengths) / pixels if pixels else 0.0,
+         "code": stream.bits / pixels if pixels else 0.0,
+         "notes": stream.notes,
+diff -ruN a/model/test_model.py b/model/test_model.py
+--- a/model/test_model.py
++++ b/model/test_model.py
+@@ -405,20 +405,25 @@
+ 
+ 
+ def test_case_files():
++    import gen_cases
+     folders = sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "*", "")))
+     assert len(folders) >= 20, "cases missing, run model/gen_cases.py"
+     for folder in folders:
+         words = read_hex(os.path.join(folder, "input.hex"))
+         expect = read_hex(os.path.join(folder, "expect.hex"))
+         meta = read_hex(os.path.join(folder, "meta.hex"))
+-        engine = Engine()
++        engine = gen_cases.PacedEngine()
+         for word in words:
+             assert word >> 65 & 0x7F == 0
+             engine.feed(word & ((1 << 64) - 1), word >> 64 & 1)
+-        beats = [status << 89 | last << 88 | addr << 64 | data for status, last, addr, data in engine.beats()]
++        report, (end_error, end_free) = engine.error_report()
++        marks = iter([free | open_edge << 1 | pair << 2 for _, free, open_edge, pair in report])
++        beats = [(next(marks) if status else 0) << 90 | status << 89 | last << 88 | addr << 64 | data
++                 for status, last, addr, data in engine.beats()]
+         assert beats == expect, folder
+         pixel_beats = sum(1 for beat in beats if not beat >> 89 & 1)
+-        assert meta == [len(words), len(beats), int(engine.error), pixel_beats, LANES, 0, 0, 0], folder
++        assert meta == [len(words), len(beats), end_error, pixel_beats, LANES,
++                        int(engine.error) | end_free << 1, 0, 0], folder
+ 
+ 
+ def main():
