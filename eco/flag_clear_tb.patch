@@ -1,0 +1,353 @@
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -54,7 +54,11 @@
+       "+test=malformed +case=bad_kind,bad_length,bad_lane,no_group,dup_start,early_last,no_last,zeros,big_m,overrun",
+       "+test=reset +case=small +traffic=workload +seed=5",
+       "+test=worst +case=worst,flat,clamp +ready=random +seed=4",
+-      "+test=backpressure +case=step,worst +ready=random +seed=7 +in_gaps=2"
++      "+test=backpressure +case=step,worst +ready=random +seed=7 +in_gaps=2",
++      "+test=error_report +case=report,short_chunk,status2 +ready=random +seed=11",
++      "+test=offer_edge +case=error_timing,short_chunk +require=offer",
++      "+test=held_reply +case=error_timing,report +ready=hold_replies +require=held",
++      "+test=reset +case=late,report +traffic=report_reset +seed=6 +require=reset"
+     ]
+   },
+   "spec": "doc/spec.rst",
+diff -ruN a/tb/runs.txt b/tb/runs.txt
+--- a/tb/runs.txt
++++ b/tb/runs.txt
+@@ -10,3 +10,7 @@
+ +test=reset +case=small +traffic=workload +seed=5                                                             # random start and resets, reset in mid-traffic held the minimum length, access right after it, reset with the lanes stalled
+ +test=worst +case=worst,flat,clamp +ready=random +seed=4                                                      # 12-bit codes on every slot, flat content, C held at 127 and -128
+ +test=backpressure +case=step,worst +ready=random +seed=7 +in_gaps=2                                          # random backpressure and input gaps with all four lanes busy and every code at its longest
+++test=error_report +case=report,short_chunk,status2 +ready=random +seed=11                                    # errors before a reply reported in its bit 12, two before one reply, a reply reporting none, the short chunk shown in one or two replies
+++test=offer_edge +case=error_timing,short_chunk +require=offer                                                # an error case at the edge of a reply's first offer stays on flag_error for the next reply
+++test=held_reply +case=error_timing,report +ready=hold_replies +require=held                                  # each reply held 40 cycles by out_ready, an error case while it is held goes to the next reply
+++test=reset +case=late,report +traffic=report_reset +seed=6 +require=reset                                    # reset between an error case and its reply, the replies after reset report only later errors
+diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
+--- a/tb/tile_engine_tb.sv
++++ b/tb/tile_engine_tb.sv
+@@ -15,6 +15,9 @@
+   localparam int READY_TOGGLE = 2;
+   localparam int READY_AFTER  = 3;
+   localparam int READY_LONG   = 4;
++  localparam int READY_HOLD   = 5;
++
++  localparam int REPLY_HOLD_CYCLES = 40;
+ 
+   localparam int STOP_NEVER  = 0;
+   localparam int STOP_MID    = 1;
+@@ -73,6 +76,10 @@
+   int    watchdog      = 6000;
+   int    max_cycles    = 3000000;
+   bit    workload      = 1'b0;
++  string require_list  = "";
++  bit    require_offer = 1'b0;
++  bit    require_held  = 1'b0;
++  bit    require_reset = 1'b0;
+ 
+   string case_names [MAX_CASES];
+   int    case_count    = 0;
+@@ -88,6 +95,8 @@
+   int          pixel_beat_count = 0;
+   int          reply_count  = 0;
+   bit          expected_error  = 1'b0;
++  bit          case_sets_error = 1'b0;
++  bit          end_error_free  = 1'b0;
+ 
+   // CYCLE STATE
+   typedef struct packed {
+@@ -109,6 +118,15 @@
+   longint      edge_count    = 0;
+   int unsigned random_state           = 32'h1234_5678;
+ 
++  // error report
++  sample_type  report_previous = '0;
++  bit          report_previous_ready = 1'b0;
++  int          replies_offered   = 0;
++  int          replies_reporting = 0;
++  int          offer_settings    = 0;   // flag_error rose at the edge of a first offer
++  int          held_settings     = 0;   // flag_error rose while a reply was held
++  int          reset_unreported  = 0;   // resets with flag_error at 1 and a reply still to come
++
+   bit          checks_on     = 1'b0;
+   bit          traffic_on    = 1'b0;
+   bit          random_traffic    = 1'b0;
+@@ -125,12 +143,13 @@
+   int          beat_index      = 0;
+   int          replies_seen  = 0;
+   int          answered_sent = 0;
++  int          answered_accepted = 0;
++  bit          last_reply_error = 1'b0;
+   int          hold_word     = -1;
+   longint      first_word_edge = -1;
+   longint      last_word_edge   = -1;
+   longint      last_beat_edge = -1;
+   longint      last_progress = 0;
+-  bit          error_seen    = 1'b0;
+   bit          hold_low      = 1'b0;
+   longint      hold_low_until = -1;
+   longint      hold_low_start = -1;
+@@ -144,6 +163,7 @@
+   int          segment_left  = 0;
+   int          segment_percent   = 100;
+   bit          long_low      = 1'b0;
++  int          reply_wait    = 0;
+ 
+   // random traffic
+   bit          random_offering = 1'b0;
+@@ -204,6 +224,8 @@
+     beat_count       = int'(meta_lines[1]);
+     expected_error   = meta_lines[2][0];
+     pixel_beat_count = int'(meta_lines[3]);
++    case_sets_error  = meta_lines[5][0];
++    end_error_free   = meta_lines[5][1];
+     if (meta_lines[4] != LANES)
+       fail($sformatf("case %s was made for LANES = %0d", name, meta_lines[4]));
+     if (word_count < 1 || word_count >= MAX_WORDS || beat_count >= MAX_BEATS)
+@@ -231,8 +253,9 @@
+     if (beat_count - reply_count != pixel_beat_count)
+       fail($sformatf("case %s: %0d pixel beats in expect.hex, %0d in meta.hex",
+                      name, beat_count - reply_count, pixel_beat_count));
+-    $display("case %s: %0d words, %0d beats (%0d replies), flag_error %0d",
+-             name, word_count, beat_count, reply_count, expected_error);
++    $display("case %s: %0d words, %0d beats (%0d replies), flag_error %s at the end",
++             name, word_count, beat_count, reply_count,
++             end_error_free ? "0 or 1" : $sformatf("%0d", expected_error));
+   endtask
+ 
+   // OUTPUT SAMPLE
+@@ -292,18 +315,57 @@
+       fail("flag_idle is 1 in the cycle after the output held a beat");
+     if (last_word_edge >= 0 && edge_count >= last_word_edge + 5 && beat_index < beat_count && sample.flag_idle !== 1'b0)
+       fail($sformatf("flag_idle is 1 with %0d of %0d beats still to come", beat_count - beat_index, beat_count));
+-    if (sample.flag_error === 1'b1) begin
+-      if (!expected_error)
+-        fail("flag_error set by a case that expects none");
+-      error_seen = 1'b1;
+-    end else if (error_seen) begin
+-      fail("flag_error fell without reset");
++    if (sample.flag_error === 1'b1 && !case_sets_error)
++      fail("flag_error set by a case that expects none");
++  endtask
++
++  // ERROR REPORT
++  // Judged on every edge out of reset, with or without a case: bit 12 of a
++  // reply is flag_error of the cycle before its first offer, the flag is 0 in
++  // the cycle of that offer unless a case set it at that edge, and it falls
++  // only there or in reset.
++  task automatic check_error_report();
++    bit          first_offer;
++    bit          rose;
++    logic [95:0] expected;
++    first_offer = sample.out_valid === 1'b1 &&
++                  (report_previous.out_valid !== 1'b1 || report_previous_ready);
++    rose = report_previous.flag_error === 1'b0 && sample.flag_error === 1'b1;
++
++    if (first_offer && sample.out_status === 1'b1) begin
++      replies_offered++;
++      if (sample.out_data[12] !== report_previous.flag_error)
++        fail($sformatf("reply bit 12 is %b, flag_error was %b in the cycle before its first offer",
++                       sample.out_data[12], report_previous.flag_error));
++      if (sample.out_data[63:32] !== '0 || sample.out_data[15:13] !== '0 || sample.out_data[11:8] !== 4'(LANES) ||
++          sample.out_last !== 1'b1 || sample.out_addr !== '0)
++        fail($sformatf("reply with bits outside its fields: %s",
++                       beat_text(sample.out_status, sample.out_last, sample.out_addr, sample.out_data)));
++      if (sample.out_data[12])
++        replies_reporting++;
++      if (rose)
++        offer_settings++;
++      if (traffic_on && sample.flag_error === 1'b1 && beat_index < beat_count) begin
++        expected = expected_beats[beat_index];
++        if (expected[89] && !expected[91])
++          fail("flag_error did not clear at a reply's first offer, and no error case can be set at that edge");
++      end
++    end else begin
++      if (report_previous.flag_error === 1'b1 && sample.flag_error === 1'b0)
++        fail("flag_error fell without a reply first offered or a reset");
++      if (rose && sample.out_valid === 1'b1 && sample.out_status === 1'b1)
++        held_settings++;
+     end
++    report_previous       = sample;
++    report_previous_ready = out_ready;
+   endtask
+ 
+   task automatic accept_word();
+     if (first_word_edge < 0)
+       first_word_edge = edge_count;
++    if (word_is_request(word_index) && answered_accepted < reply_count &&
++        reply_tags[answered_accepted] == input_words[word_index][7:0])
++      answered_accepted++;
+     offering   = 1'b0;
+     gap_loaded = 1'b0;
+     if (hold_low && word_index == hold_word)
+@@ -320,6 +382,16 @@
+       fail($sformatf("beat %0d is more than the %0d expected: %s", beat_index, beat_count,
+                      beat_text(sample.out_status, sample.out_last, sample.out_addr, sample.out_data)));
+     expected = expected_beats[beat_index];
++    // Above a reply the case marks bit 12 left to bus timing (90) and a
++    // setting that this reply or the one before reports, not both (92).
++    if (expected[89]) begin
++      if (expected[90])
++        expected[12] = sample.out_data[12];
++      if (expected[92] && sample.out_data[12] === last_reply_error)
++        fail($sformatf("reply %0d and the one before report one error case between them, but bit 12 is %b in both",
++                       replies_seen, last_reply_error));
++      last_reply_error = sample.out_data[12];
++    end
+     if (sample.out_status !== expected[89] || sample.out_last !== expected[88] ||
+         sample.out_addr !== expected[87:64] || sample.out_data !== expected[63:0])
+       fail($sformatf("beat %0d mismatch: expected %s, got %s", beat_index,
+@@ -340,7 +412,9 @@
+       reset_edge++;
+       if (resets_done > 0 || reset_edge > 1)
+         check_reset_edge();
+-      previous_valid = 1'b0;
++      previous_valid        = 1'b0;
++      report_previous       = '0;
++      report_previous_ready = 1'b0;
+       return;
+     end
+     if (!checks_on)
+@@ -348,6 +422,7 @@
+ 
+     check_known();
+     check_output_hold();
++    check_error_report();
+     if (release_pending) begin
+       if (sample.in_ready === 1'b1)
+         release_pending = 1'b0;
+@@ -465,6 +540,16 @@
+         segment_left--;
+         ready = !long_low;
+       end
++      READY_HOLD: begin
++        // as after_valid, with each reply held for REPLY_HOLD_CYCLES
++        ready = !out_ready && sample.out_valid === 1'b1;
++        if (ready && sample.out_status === 1'b1 && reply_wait < REPLY_HOLD_CYCLES) begin
++          ready = 1'b0;
++          reply_wait++;
++        end else if (ready) begin
++          reply_wait = 0;
++        end
++      end
+       default:
+         ready = 1'b1;
+     endcase
+@@ -559,12 +644,13 @@
+     beat_index      = 0;
+     replies_seen    = 0;
+     answered_sent   = 0;
++    answered_accepted = 0;
++    last_reply_error = 1'b0;
+     hold_word       = -1;
+     first_word_edge = -1;
+     last_word_edge  = -1;
+     last_beat_edge  = -1;
+     last_progress   = edge_count;
+-    error_seen      = 1'b0;
+     hold_low        = 1'b0;
+     hold_low_until  = -1;
+     blocked_cycles  = 0;
+@@ -573,6 +659,7 @@
+     held_words      = 0;
+     segment_left    = 0;
+     long_low        = 1'b0;
++    reply_wait      = 0;
+     traffic_on      = 1'b1;
+     if (first_now) begin
+       gap_loaded = 1'b1;
+@@ -605,7 +692,7 @@
+       if (sample.out_valid !== 1'b0)
+         fail("out_valid rose after the last expected beat");
+     end
+-    if (sample.flag_error !== expected_error)
++    if (!end_error_free && sample.flag_error !== expected_error)
+       fail($sformatf("flag_error is %b at the end, expected %0d", sample.flag_error, expected_error));
+     traffic_on = 1'b0;
+     in_valid   = 1'b0;
+@@ -648,6 +735,13 @@
+     finish_case();
+   endtask
+ 
++  task automatic note_reset_point();
++    if (sample.flag_error === 1'b1 && answered_accepted > replies_seen) begin
++      reset_unreported++;
++      $display("reset with flag_error at 1 and %0d reply to come", answered_accepted - replies_seen);
++    end
++  endtask
++
+   // RESET SEQUENCE
+   task automatic reset_sequence();
+     bit stopped;
+@@ -673,6 +767,7 @@
+       ready_mode = READY_ALWAYS;
+       run_case(stopped);
+       $display("reset in mid-traffic at edge %0d after %0d words and %0d beats", edge_count, word_index, beat_index);
++      note_reset_point();
+       stop_rule = STOP_NEVER;
+       apply_reset(RESET_EDGES, 0.3);
+       start_case(case_names[pass], 1'b1);
+@@ -686,6 +781,7 @@
+     run_case(stopped);
+     $display("reset with the engine backed up at edge %0d after %0d words and %0d beats",
+              edge_count, word_index, beat_index);
++    note_reset_point();
+     stop_rule = STOP_NEVER;
+     apply_reset(RESET_EDGES, 0.3);
+     start_case(case_names[0], 1'b1);
+@@ -712,6 +808,7 @@
+     void'($value$plusargs("in_gaps=%d", extra_gap));
+     void'($value$plusargs("watchdog=%d", watchdog));
+     void'($value$plusargs("max_cycles=%d", max_cycles));
++    void'($value$plusargs("require=%s", require_list));
+     workload = test_name == "workload";
+ 
+     if (period_ns < 1.0 || period_ns > 1000.0)
+@@ -722,6 +819,7 @@
+       "toggle":      ready_mode = READY_TOGGLE;
+       "after_valid": ready_mode = READY_AFTER;
+       "long":        ready_mode = READY_LONG;
++      "hold_replies": ready_mode = READY_HOLD;
+       default:       fail($sformatf("unknown +ready=%s", ready_name));
+     endcase
+     random_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
+@@ -742,6 +840,21 @@
+       end
+     if (case_count == 0)
+       fail("no +case given");
++
++    // events that the run must show at least once
++    list  = require_list;
++    start = 0;
++    for (int i = 0; i <= list.len(); i++)
++      if (i == list.len() || list.getc(i) == ",") begin
++        if (i > start)
++          case (list.substr(start, i - 1))
++            "offer": require_offer = 1'b1;
++            "held":  require_held  = 1'b1;
++            "reset": require_reset = 1'b1;
++            default: fail($sformatf("unknown +require=%s", list.substr(start, i - 1)));
++          endcase
++        start = i + 1;
++      end
+     if (test_name == "reset" && traffic_name == "")
+       fail("+test=reset needs +traffic=<case>");
+     $display("test %s: %0d case(s) from %s, out_ready %s, seed %0d, input gaps up to %0d, period %0.3f ns",
+@@ -767,6 +880,15 @@
+       end
+     end
+ 
++    $display("error report: %0d replies first offered, %0d reporting an error, %0d error cases set at a first offer, %0d while a reply was held, %0d resets with an error and a reply to come",
++             replies_offered, replies_reporting, offer_settings, held_settings, reset_unreported);
++    if (require_offer && offer_settings == 0)
++      fail("no error case was set at the edge of a reply's first offer");
++    if (require_held && held_settings == 0)
++      fail("no error case was set while a reply was held");
++    if (require_reset && reset_unreported == 0)
++      fail("no reset fell between an error case and its reply");
++
+     $display("BENCH PASS");
+     $finish;
+   end
