@@ -72,7 +72,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      engine.run([(data, last) for _, last, data in stream.words])
      return engine
  
-@@ -856,12 +915,107 @@
+@@ -856,12 +915,124 @@
      return stream, engine
  
  
@@ -109,7 +109,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
 +def case_short_chunk():
 +    """Chunk header with in_last for a group behind a status request, sent while the group ahead
-+    is open: the reply reports the parser's setting, and the lane's comes before or after it."""
++    is open: the reply reports the parser's setting, and the lane's comes before or after it.
++    First with the lane idle and the group ahead slow, then the other way round."""
 +    rng = random.Random(9002)
 +    stream = Stream()
 +    stream.config(0, 8, 1, separations(rng))
@@ -124,11 +125,27 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    while not ahead.done():
 +        stream.chunk(0, ahead)
 +    stream.status(0x42, idle=40)
++
++    # The group ahead has no tile in the band, so the reply leaves once it is decoded, while the
++    # lane behind still decodes a whole group before it reaches the chunk
++    ahead = stream.start(2, Job(2, 200, 0, contone_group(rng, 2, 10)))
++    for _ in range(CHUNKS - 1):
++        stream.chunk(2, ahead)
++    stream.status(0x43)
++    busy = stream.start(3, Job(3, 4, 0, contone_group(rng, 2, 10)))
++    while not busy.done():
++        stream.chunk(3, busy)
++    behind = stream.start(3, Job(3, 0, 0, contone_group(rng, 2, 10), cut={0: 0}))
++    stream.chunk(3, behind)
++    stream.chunk(2, ahead)
++    while not behind.done():
++        stream.chunk(3, behind)
++    stream.status(0x44, idle=40)
 +    engine = run_engine(stream)
-+    check_lossless(engine, stream, skip=(1,))
-+    assert fault_reasons(engine) == ["early in_last", "code: code runs past the chunk"]
++    check_lossless(engine, stream, skip=(1, 4))
++    assert fault_reasons(engine) == ["early in_last", "code: code runs past the chunk"] * 2
 +    report, end = engine.error_report()
-+    assert report == [(1, False, True, False), (0, True, False, False)] and end == (0, False)
++    assert report == [(1, False, True, False), (0, True, False, False)] * 2 and end == (0, False)
 +    return stream, engine
 +
 +
@@ -184,7 +201,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  CASES = [
      ("workload", case_workload),
-@@ -890,6 +1044,10 @@
+@@ -890,6 +1061,10 @@
      ("small", case_small),
      ("clamp", case_clamp),
      ("count", case_count),
@@ -195,7 +212,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  ]
  
  
-@@ -929,11 +1087,21 @@
+@@ -929,11 +1104,21 @@
      with open(os.path.join(folder, "input.hex"), "w") as handle:
          handle.write(title + "\n".join(lines) + "\n")
  
@@ -219,7 +236,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      with open(os.path.join(folder, "meta.hex"), "w") as handle:
          handle.write(title + "\n".join("%08x" % value for value in meta) + "\n")
  
-@@ -943,7 +1111,7 @@
+@@ -943,7 +1128,7 @@
          "words": len(stream.words),
          "beats": len(beats),
          "pixel_beats": pixel_beats,

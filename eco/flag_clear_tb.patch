@@ -182,15 +182,18 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
      offering   = 1'b0;
      gap_loaded = 1'b0;
      if (hold_low && word_index == hold_word)
-@@ -320,6 +382,16 @@
+@@ -320,6 +382,19 @@
        fail($sformatf("beat %0d is more than the %0d expected: %s", beat_index, beat_count,
                       beat_text(sample.out_status, sample.out_last, sample.out_addr, sample.out_data)));
      expected = expected_beats[beat_index];
 +    // Above a reply the case marks bit 12 left to bus timing (90) and a
 +    // setting that this reply or the one before reports, not both (92).
 +    if (expected[89]) begin
-+      if (expected[90])
++      if (expected[90]) begin
 +        expected[12] = sample.out_data[12];
++        $display("reply %0d tag %02h: bit 12 %b, left to bus timing", replies_seen, sample.out_data[7:0],
++                 sample.out_data[12]);
++      end
 +      if (expected[92] && sample.out_data[12] === last_reply_error)
 +        fail($sformatf("reply %0d and the one before report one error case between them, but bit 12 is %b in both",
 +                       replies_seen, last_reply_error));
@@ -199,7 +202,7 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
      if (sample.out_status !== expected[89] || sample.out_last !== expected[88] ||
          sample.out_addr !== expected[87:64] || sample.out_data !== expected[63:0])
        fail($sformatf("beat %0d mismatch: expected %s, got %s", beat_index,
-@@ -340,7 +412,9 @@
+@@ -340,7 +415,9 @@
        reset_edge++;
        if (resets_done > 0 || reset_edge > 1)
          check_reset_edge();
@@ -210,7 +213,7 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
        return;
      end
      if (!checks_on)
-@@ -348,6 +422,7 @@
+@@ -348,6 +425,7 @@
  
      check_known();
      check_output_hold();
@@ -218,7 +221,7 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
      if (release_pending) begin
        if (sample.in_ready === 1'b1)
          release_pending = 1'b0;
-@@ -465,6 +540,16 @@
+@@ -465,6 +543,16 @@
          segment_left--;
          ready = !long_low;
        end
@@ -235,7 +238,7 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
        default:
          ready = 1'b1;
      endcase
-@@ -559,12 +644,13 @@
+@@ -559,12 +647,13 @@
      beat_index      = 0;
      replies_seen    = 0;
      answered_sent   = 0;
@@ -250,7 +253,7 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
      hold_low        = 1'b0;
      hold_low_until  = -1;
      blocked_cycles  = 0;
-@@ -573,6 +659,7 @@
+@@ -573,6 +662,7 @@
      held_words      = 0;
      segment_left    = 0;
      long_low        = 1'b0;
@@ -258,7 +261,7 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
      traffic_on      = 1'b1;
      if (first_now) begin
        gap_loaded = 1'b1;
-@@ -605,7 +692,7 @@
+@@ -605,7 +695,7 @@
        if (sample.out_valid !== 1'b0)
          fail("out_valid rose after the last expected beat");
      end
@@ -267,7 +270,7 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
        fail($sformatf("flag_error is %b at the end, expected %0d", sample.flag_error, expected_error));
      traffic_on = 1'b0;
      in_valid   = 1'b0;
-@@ -648,6 +735,13 @@
+@@ -648,6 +738,13 @@
      finish_case();
    endtask
  
@@ -281,7 +284,7 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
    // RESET SEQUENCE
    task automatic reset_sequence();
      bit stopped;
-@@ -673,6 +767,7 @@
+@@ -673,6 +770,7 @@
        ready_mode = READY_ALWAYS;
        run_case(stopped);
        $display("reset in mid-traffic at edge %0d after %0d words and %0d beats", edge_count, word_index, beat_index);
@@ -289,7 +292,7 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
        stop_rule = STOP_NEVER;
        apply_reset(RESET_EDGES, 0.3);
        start_case(case_names[pass], 1'b1);
-@@ -686,6 +781,7 @@
+@@ -686,6 +784,7 @@
      run_case(stopped);
      $display("reset with the engine backed up at edge %0d after %0d words and %0d beats",
               edge_count, word_index, beat_index);
@@ -297,7 +300,7 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
      stop_rule = STOP_NEVER;
      apply_reset(RESET_EDGES, 0.3);
      start_case(case_names[0], 1'b1);
-@@ -712,6 +808,7 @@
+@@ -712,6 +811,7 @@
      void'($value$plusargs("in_gaps=%d", extra_gap));
      void'($value$plusargs("watchdog=%d", watchdog));
      void'($value$plusargs("max_cycles=%d", max_cycles));
@@ -305,7 +308,7 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
      workload = test_name == "workload";
  
      if (period_ns < 1.0 || period_ns > 1000.0)
-@@ -722,6 +819,7 @@
+@@ -722,6 +822,7 @@
        "toggle":      ready_mode = READY_TOGGLE;
        "after_valid": ready_mode = READY_AFTER;
        "long":        ready_mode = READY_LONG;
@@ -313,7 +316,7 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
        default:       fail($sformatf("unknown +ready=%s", ready_name));
      endcase
      random_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
-@@ -742,6 +840,21 @@
+@@ -742,6 +843,21 @@
        end
      if (case_count == 0)
        fail("no +case given");
@@ -335,7 +338,7 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
      if (test_name == "reset" && traffic_name == "")
        fail("+test=reset needs +traffic=<case>");
      $display("test %s: %0d case(s) from %s, out_ready %s, seed %0d, input gaps up to %0d, period %0.3f ns",
-@@ -767,6 +880,15 @@
+@@ -767,6 +883,15 @@
        end
      end
  
