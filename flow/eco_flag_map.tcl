@@ -1,0 +1,322 @@
+source [file dirname [info script]]/common.tcl
+
+# The routed database of the revision, as released, is the start.
+read_corners
+read_db $::env(ECO_START)
+setup_timing
+set dbu [[block] getDbUnitsPerMicron]
+
+foreach {layer adjustment} $LAYER_ADJUST {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# QUERIES
+proc find_cell {name} {
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "no cell $name"
+    }
+    return $inst
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    error "[$inst getName] drives no net"
+}
+
+proc driver_cell {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc input_pins {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc is_register {inst} {
+    return [regexp {__(s?e?df|dl)} [[$inst getMaster] getName]]
+}
+
+# Input pins of the gates in a register's next-state cone that read NET
+proc cone_pins_on {register net depth} {
+    set found {}
+    set frontier [list [$register findITerm D]]
+    set seen {}
+    for {set level 0} {$level < $depth && [llength $frontier] > 0} {incr level} {
+        set next {}
+        foreach pin $frontier {
+            set driver [driver_cell [$pin getNet]]
+            if {$driver eq "" || [is_register $driver] || [lsearch -exact $seen $driver] >= 0} {
+                continue
+            }
+            lappend seen $driver
+            foreach input [input_pins $driver] {
+                if {[$input getNet] eq $net} {
+                    lappend found $input
+                } else {
+                    lappend next $input
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $found
+}
+
+# The output register's load mux of bit BIT and its input pin that selects the skid or the band placer's bit
+proc data_select {bit} {
+    set register [find_cell "u_output_skid.out_data\\\[$bit\\\]\$_DFFE_PP_"]
+    set skid_net [[[find_cell "u_output_skid.skid_data\\\[$bit\\\]\$_DFFE_PP_"] findITerm Q] getNet]
+    set gate [driver_cell [[$register findITerm D] getNet]]
+    set found {}
+    foreach input [input_pins $gate] {
+        set driver [driver_cell [$input getNet]]
+        if {$driver eq "" || [is_register $driver]} {
+            continue
+        }
+        foreach pin [input_pins $driver] {
+            if {[$pin getNet] eq $skid_net} {
+                lappend found $input
+            }
+        }
+    }
+    if {[llength $found] != 1} {
+        error "bit $bit: [llength $found] data selects at [$gate getName], not one"
+    }
+    return [list $register $gate [lindex $found 0]]
+}
+
+# SIGNALS OF THE CHANGE
+set flag [find_cell {flag_error$_DFF_PP0_}]
+set flag_net [[$flag findITerm Q] getNet]
+set hold_pins [cone_pins_on $flag $flag_net 6]
+if {[llength $hold_pins] != 1} {
+    error "flag_error's next state reads its output at [llength $hold_pins] pins, not one"
+}
+set hold_pin [lindex $hold_pins 0]
+
+# Bit 12's load mux is an AND-OR whose other input in the data term is the load enable.
+lassign [data_select 12] bit12 bit12_gate bit12_pin
+if {![regexp {__a22o_} [[$bit12_gate getMaster] getName]]} {
+    error "bit 12's load mux [$bit12_gate getName] is [[$bit12_gate getMaster] getName], not an AND-OR"
+}
+set select12_net [$bit12_pin getNet]
+set partner [dict get {A1 A2 A2 A1 B1 B2 B2 B1} [[$bit12_pin getMTerm] getName]]
+set load_net [[$bit12_gate findITerm $partner] getNet]
+lassign [data_select 89] bit89 bit89_gate bit89_pin
+set status_net [$bit89_pin getNet]
+puts "flag_error hold pin [pin_name $hold_pin]; bit 12 data [pin_name $bit12_pin] on [$select12_net getName];\
+    status select [$status_net getName]; load [$load_net getName]"
+
+# SPARES
+# Each new gate takes the nearest free spare of its kind to a point, and
+# is then no longer free.
+set used_spares {}
+proc cell_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc take_spare {kind point} {
+    lassign $point x y
+    set best ""
+    set best_distance 0
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {![regexp "^${::SPARE_PREFIX}_\\d+_${kind}_\\d+\$" $name] || [lsearch -exact $::used_spares $name] >= 0} {
+            continue
+        }
+        lassign [cell_center $inst] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no free spare $kind"
+    }
+    lappend ::used_spares [$best getName]
+    puts [format "spare %s for %s at (%.1f, %.1f), %.1f um from (%.1f, %.1f)" [$best getName] $kind \
+        {*}[cell_center $best] $best_distance $x $y]
+    # Kept cells and nets refuse new connections, so the keep is lifted while the change is made.
+    $best setDoNotTouch 0
+    foreach iterm [$best getITerms] {
+        if {[$iterm isInputSignal]} {
+            set tie_net [$iterm getNet]
+            $tie_net setDoNotTouch 0
+            lappend ::tie_nets $tie_net
+            lappend ::touched_nets $tie_net
+            $iterm disconnect
+        }
+    }
+    return $best
+}
+
+set touched_nets {}
+set tie_nets {}
+proc new_net {stem} {
+    set net [odb::dbNet_create [block] eco_flag_${stem}]
+    $net setSigType SIGNAL
+    lappend ::touched_nets $net
+    return $net
+}
+
+proc join_pin {iterm net} {
+    if {[$iterm getNet] ne "NULL"} {
+        lappend ::touched_nets [$iterm getNet]
+        $iterm disconnect
+    }
+    $iterm connect $net
+    lappend ::touched_nets $net
+}
+
+# A net longer than ECO_FLAG_SPAN gets spare buffers along its way.
+set ECO_FLAG_SPAN 400.0             ;# um of wire a buf_4 drives, about 0.4 ns of slew at ss
+proc buffered {net from to stem} {
+    set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    set segments [expr {max(1, int(ceil($length / $::ECO_FLAG_SPAN)))}]
+    for {set k 1} {$k < $segments} {incr k} {
+        set fraction [expr {double($k) / $segments}]
+        set point [list [expr {[lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0])}] \
+            [expr {[lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1])}]]
+        set buffer [take_spare buf_4 $point]
+        join_pin [$buffer findITerm A] $net
+        set net [new_net ${stem}_$k]
+        join_pin [$buffer findITerm X] $net
+    }
+    return $net
+}
+
+# GATES
+set skid_point [cell_center $bit12]
+set flag_point [cell_center [$hold_pin getInst]]
+lappend touched_nets $flag_net $load_net $status_net $select12_net
+
+# Bit 12 of a status word takes flag_error at the output register's load.
+set report_mux [take_spare mux2_2 $skid_point]
+set flag_far [buffered $flag_net [cell_center $flag] $skid_point flag]
+join_pin [$report_mux findITerm A0] $select12_net
+join_pin [$report_mux findITerm A1] $flag_far
+join_pin [$report_mux findITerm S] $status_net
+set bit12_net [new_net bit12]
+join_pin [$report_mux findITerm X] $bit12_net
+join_pin $bit12_pin $bit12_net
+
+# flag_error clears where a status word loads, unless a case sets it then. Its
+# next state is ~rst & (errors | flag_error): the flag's own term leaves the OR
+# (its pin goes to a tie cell), and an AND-OR-invert in place of the last gate
+# adds flag_error & ~report, so that the late report term meets two gates only.
+set last_gate [driver_cell [[$flag findITerm D] getNet]]
+if {![regexp {__nor2_} [[$last_gate getMaster] getName]]} {
+    error "flag_error's last gate [$last_gate getName] is [[$last_gate getMaster] getName], not a NOR"
+}
+set chain_gate [$hold_pin getInst]
+set errors_pin ""
+for {set step 0} {$step < 6 && $errors_pin eq ""} {incr step} {
+    set loads {}
+    foreach iterm [[output_net $chain_gate] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        error "[$chain_gate getName] drives [llength $loads] pins on the way to flag_error"
+    }
+    if {[[lindex $loads 0] getInst] eq $last_gate} {
+        set errors_pin [lindex $loads 0]
+    }
+    set chain_gate [[lindex $loads 0] getInst]
+}
+if {$errors_pin eq ""} {
+    error "no way from [pin_name $hold_pin] to flag_error's last gate"
+}
+set errors_n [$errors_pin getNet]
+set reset_pin [$last_gate findITerm [expr {[[$errors_pin getMTerm] getName] eq "A" ? "B" : "A"}]]
+set reset_net [$reset_pin getNet]
+puts "flag_error: errors (inverted) on [$errors_n getName], reset on [$reset_net getName], last gate [$last_gate getName]"
+
+set report_gate [take_spare nand2_2 $skid_point]
+join_pin [$report_gate findITerm A] $load_net
+join_pin [$report_gate findITerm B] $status_net
+set report_net [new_net report_n]
+join_pin [$report_gate findITerm Y] $report_net
+set report_near [buffered $report_net $skid_point $flag_point report]
+set keep_gate [take_spare nand2_2 $flag_point]
+join_pin [$keep_gate findITerm A] $flag_net
+join_pin [$keep_gate findITerm B] $report_near
+set keep_n [new_net keep_n]
+join_pin [$keep_gate findITerm Y] $keep_n
+set next_gate [take_spare a21oi_2 [cell_center [driver_cell $errors_n]]]
+join_pin [$next_gate findITerm A1] $errors_n
+join_pin [$next_gate findITerm A2] $keep_n
+join_pin [$next_gate findITerm B1] $reset_net
+set next_net [new_net next]
+join_pin [$next_gate findITerm Y] $next_net
+join_pin [$flag findITerm D] $next_net
+
+# The flag's old term and the old last gate's errors input take logic 0 from the tie cell of the
+# group that gave the AND-OR-invert, so that the errors gate drives the new gate alone.
+regexp "^(${SPARE_PREFIX}_\\d+)_" [$next_gate getName] -> group
+set group_tie [[block] findNet ${group}_tie_lo]
+$group_tie setDoNotTouch 0
+lappend tie_nets $group_tie
+join_pin $hold_pin $group_tie
+join_pin $errors_pin $group_tie
+
+# The used spares and the tie nets are kept again.
+foreach name $used_spares {
+    [[block] findInst $name] setDoNotTouch 1
+}
+foreach net [lsort -unique $tie_nets] {
+    $net setDoNotTouch 1
+}
+
+# ROUTES
+# Only the touched nets lose their wires; cells, places and fill stay.
+set touched_nets [lsort -unique $touched_nets]
+foreach net $touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $results/eco_flag_1_congestion.rpt
+write_guides $results/eco_flag_1_map.guide
+puts "spares used: [llength $used_spares] ([lsort $used_spares])"
+puts "nets rerouted: [llength $touched_nets]"
+set file [open $results/eco_flag_spares.txt w]
+foreach name [lsort $used_spares] {
+    set inst [[block] findInst $name]
+    puts $file [format "%-28s %-30s %9.1f %9.1f" $name [[$inst getMaster] getName] {*}[cell_center $inst]]
+}
+close $file
+
+# TIMING ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -through [$flag findITerm D] -fields {fanout cap slew} -digits 3
+report_checks -path_delay max -through [$bit12 findITerm D] -fields {fanout cap slew} -digits 3
+report_check_types -max_slew -max_capacitance -violators
+
+save_stage eco_flag_1_map
