@@ -1,7 +1,25 @@
-diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -249,10 +249,69 @@
+@@ -195,6 +195,7 @@
+         self.bits = 0
+         self.chunk_lengths = []
+         self.notes = ""
++        self.held_drops = set()  # word numbers of requests sent while the reply before is held
+ 
+     def packet(self, words, idle=0, last=True):
+         for i, data in enumerate(words):
+@@ -203,7 +204,9 @@
+     def config(self, rotation, width, height, separations, idle=0):
+         self.packet(config_words(rotation, width, height, separations), idle)
+ 
+-    def status(self, tag, idle=0):
++    def status(self, tag, idle=0, held_drop=False):
++        if held_drop:
++            self.held_drops.add(len(self.words))
+         self.packet([status_word(tag)], idle)
+ 
+     def start(self, lane, job, idle=0):
+@@ -249,10 +252,93 @@
              turn += 1
  
  
@@ -10,9 +28,22 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +class PacedEngine(Engine):
 +    """The engine as the bench drives it. A request that the case answers waits on the bus
 +    until every earlier reply has been transferred, so once no group ahead of the earlier
-+    request is open it is answered, not dropped."""
++    request is open it is answered, not dropped. A request in held_drops waits until the
++    reply before it is on the output bus, held there by out_ready, so the parser takes it
++    while that reply is outstanding and already offered: it is dropped and its setting is
++    reported by the next reply."""
++
++    def __init__(self, held_drops=()):
++        super().__init__()
++        self.held_drops = set(held_drops)
++        self.held_settings = set()
 +
 +    def status(self, tag):
++        if self.words_seen - 1 in self.held_drops:
++            assert self.last_status is not None, "a held drop needs a reply before it"
++            self.fault("second status request")
++            self.held_settings.add(self.words_seen)
++            return
 +        previous = self.last_status
 +        if previous is not None and not any(g.chunks < CHUNKS and g.tiles_in_band() for g in previous.waiting):
 +            self.last_status = None
@@ -22,12 +53,17 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        """Whether a setting comes after the first offer of reply index: it is made by a word
 +        accepted no earlier than the next request, which waits until that reply has left."""
 +        replies = self.replies()
++        if setting[1] is None and setting[0] in self.held_settings and replies[index].word < setting[0]:
++            return True
 +        return index + 1 < len(replies) and setting[0] >= replies[index + 1].word
 +
 +    def error_report(self):
 +        """For each reply (bit 12, bit 12 left to bus timing, a setting may land at the edge of
-+        its first offer, it and the reply before report one setting between them), and the
-+        end value of flag_error with whether bus timing decides it."""
++        its first offer, it and the reply before report one setting between them, a setting
++        is reported by it or by the reply before), and the end value of flag_error with
++        whether bus timing decides it and whether a setting is reported by the last reply or
++        stays on the flag. The last two are the interval rule: a setting caused by words
++        between answered requests k-1 and k is reported by reply k-1 or reply k."""
 +        replies = self.replies()
 +        settings = self.settings
 +
@@ -47,32 +83,38 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +            open_edge = any(not before(settings[i], index) for i in possible)
 +            free = not sure and bool(possible)
 +            pair = False
-+            if index > 0 and report[-1][1]:
++            some = False
++            if index > 0:
 +                both = possible | candidates(index - 1)
-+                pair = (len(both) == 1 and before(settings[min(both)], index)
++                pair = (report[-1][1] and len(both) == 1 and before(settings[min(both)], index)
 +                        and after(settings[min(both)], index - 2))
-+            report.append((int(bool(sure)), free, open_edge, pair))
++                some = any(before(settings[i], index) and after(settings[i], index - 2)
++                           for i in possible & candidates(index - 1))
++            report.append((int(bool(sure)), free, open_edge, pair, some))
++        last = len(replies) - 1
 +        if not replies:
-+            end = (int(self.error), False)
-+        elif all(before(s, len(replies) - 1) for s in settings):
-+            end = (0, False)
++            end = (int(self.error), False, False)
++        elif any(self.surely_after(s, last) for s in settings):
++            end = (1, False, False)
++        elif all(before(s, last) for s in settings):
++            end = (0, False, False)
 +        else:
-+            end = (0, True)
++            end = (0, True, any(not before(settings[i], last) for i in candidates(last)))
 +        return report, end
 +
 +    def reply_errors(self):
-+        return [bit for bit, _, _, _ in self.error_report()[0]]
++        return [report[0] for report in self.error_report()[0]]
 +
 +
  # CASE CHECKS
  
  def run_engine(stream):
 -    engine = Engine()
-+    engine = PacedEngine()
++    engine = PacedEngine(stream.held_drops)
      engine.run([(data, last) for _, last, data in stream.words])
      return engine
  
-@@ -856,12 +915,124 @@
+@@ -856,12 +942,228 @@
      return stream, engine
  
  
@@ -103,7 +145,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    assert fault_reasons(engine) == ["unknown kind", "length", "group start to an open lane",
 +                                     "code: four leading zeros"]
 +    report, end = engine.error_report()
-+    assert report == [(1, False, False, False), (0, False, False, False)] and end == (0, False)
++    assert report == [(1, False, False, False, False), (0, False, False, False, False)]
++    assert end == (0, False, False)
 +    return stream, engine
 +
 +
@@ -145,7 +188,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    check_lossless(engine, stream, skip=(1, 4))
 +    assert fault_reasons(engine) == ["early in_last", "code: code runs past the chunk"] * 2
 +    report, end = engine.error_report()
-+    assert report == [(1, False, True, False), (0, True, False, False)] * 2 and end == (0, False)
++    assert report == [(1, False, True, False, False), (0, True, False, False, True)] * 2
++    assert end == (0, False, False)
 +    return stream, engine
 +
 +
@@ -160,7 +204,9 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    engine = run_engine(stream)
 +    assert fault_reasons(engine) == ["unknown kind"] * 64
 +    report, end = engine.error_report()
-+    assert report == [(0, True, True, False), (0, True, False, True)] * 64 and end == (0, False)
++    assert report[0] == (0, True, True, False, False)
++    assert report[1:] == [(0, True, False, True, True), (0, True, True, False, False)] * 63 + [(0, True, False, True, True)]
++    assert end == (0, False, False)
 +    return stream, engine
 +
 +
@@ -185,7 +231,107 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    status = engine.replies()
 +    assert len(status) == 1 and len(status[0].ahead) == 2 * LANES
 +    report, end = engine.error_report()
-+    assert report == [(1, False, False, False)] and end == (0, False)
++    assert report == [(1, False, False, False, False)] and end == (0, False, False)
++    return stream, engine
++
++
++def case_drop_held():
++    """Second status requests sent while the reply before is held on the output bus: the parser
++    takes each after that reply's first offer, so it drops it and the next reply reports the
++    drop. First after a reply that reports nothing, then after one that reports an unknown kind.
++    An unknown kind after the last request is reported by its reply or stays on the flag."""
++    stream = Stream()
++    stream.status(0x61)
++    stream.status(0x62, held_drop=True)
++    stream.status(0x63, idle=20)
++    stream.packet([header(15, 0)])
++    stream.status(0x64)
++    stream.status(0x65, held_drop=True)
++    stream.status(0x66, idle=20)
++    stream.packet([header(15, 0)])
++    engine = run_engine(stream)
++    assert fault_reasons(engine) == ["second status request", "unknown kind", "second status request",
++                                     "unknown kind"]
++    assert [reply.tag for reply in engine.replies()] == [0x61, 0x63, 0x64, 0x66]
++    report, end = engine.error_report()
++    assert report == [(0, False, False, False, False), (1, False, True, False, False),
++                      (0, True, False, False, True), (1, False, True, False, False)]
++    assert end == (0, True, True)
++    return stream, engine
++
++
++def case_long_chunk():
++    """Chunk whose length names one word too few, with in_last on the word after (the third case
++    set at two units): the parser's setting at the named word and the lane's where the codes run
++    past it. First for a group behind a request with the group ahead open, so the reply reports
++    the parser's setting and the lane's comes before or after it; then after a reply whose groups
++    are all decoded, so one of the two replies around the chunk must report it."""
++    rng = random.Random(9005)
++    stream = Stream()
++    stream.config(0, 8, 1, separations(rng))
++
++    def short_by_one(job, state, words):
++        assert len(words) >= 2
++        return words[:-1]
++
++    junk = [0x5555_5555_5555_5555]
++    ahead = stream.start(0, Job(0, 0, 0, contone_group(rng, 2, 10)))
++    stream.status(0x71)
++    behind = stream.start(1, Job(1, 4, 0, contone_group(rng, 2, 10), damage={CHUNKS - 1: short_by_one},
++                                 no_last={CHUNKS - 1}, junk={CHUNKS - 1: junk}))
++    for _ in range(CHUNKS - 1):
++        stream.chunk(1, behind)
++    for _ in range(10):
++        stream.chunk(0, ahead)
++    stream.chunk(1, behind)
++    while not ahead.done():
++        stream.chunk(0, ahead)
++    stream.status(0x72, idle=40)
++
++    late = stream.start(2, Job(2, 0, 0, contone_group(rng, 2, 10), damage={0: short_by_one},
++                               no_last={0}, junk={0: junk}))
++    stream.chunk(2, late)
++    stream.status(0x73)
++    while not late.done():
++        stream.chunk(2, late)
++    stream.status(0x74, idle=40)
++    engine = run_engine(stream)
++    check_lossless(engine, stream, skip=(1, 2))
++    assert fault_reasons(engine) == ["code: code runs past the chunk", "no in_last"] * 2
++    report, end = engine.error_report()
++    assert report == [(1, False, True, False, False), (0, True, True, False, True),
++                      (0, True, False, False, True), (0, False, False, False, False)]
++    assert end == (0, False, False)
++    return stream, engine
++
++
++def case_later_cases():
++    """A group start to a lane whose group still lacks its last chunk, so the 32 chunks sent for
++    the new group close the open one and the other 31 go to a lane with no open group, one
++    setting each. Requests between them put those settings in three request intervals."""
++    rng = random.Random(9006)
++    stream = Stream()
++    stream.config(0, 8, 1, separations(rng))
++    first = stream.start(0, Job(0, 0, 0, contone_group(rng, 2, 10)))
++    for _ in range(CHUNKS - 1):
++        stream.chunk(0, first)
++    stream.status(0x81)
++    second = stream.start(0, Job(0, 4, 0, contone_group(rng, 2, 10)))
++    for _ in range(11):
++        stream.chunk(0, second)
++    stream.status(0x82, idle=40)
++    while not second.done():
++        stream.chunk(0, second)
++    stream.status(0x83, idle=40)
++    engine = run_engine(stream)
++    reasons = fault_reasons(engine)
++    assert reasons[0] == "group start to an open lane"
++    assert reasons.count("chunk with no open group") == CHUNKS - 1
++    assert len(engine_groups(engine)) == 1 and engine_groups(engine)[0].chunks == CHUNKS
++    report, end = engine.error_report()
++    assert report == [(1, False, True, False, False), (0, True, True, False, True),
++                      (0, True, False, False, True)]
++    assert end == (0, False, False)
 +    return stream, engine
 +
 +
@@ -201,7 +347,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  CASES = [
      ("workload", case_workload),
-@@ -890,6 +1061,10 @@
+@@ -890,6 +1192,13 @@
      ("small", case_small),
      ("clamp", case_clamp),
      ("count", case_count),
@@ -209,19 +355,35 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    ("short_chunk", case_short_chunk),
 +    ("error_timing", case_error_timing),
 +    ("report_reset", case_report_reset),
++    ("drop_held", case_drop_held),
++    ("long_chunk", case_long_chunk),
++    ("later_cases", case_later_cases),
  ]
  
  
-@@ -929,11 +1104,21 @@
+@@ -922,18 +1231,34 @@
+     folder = os.path.join(CASES_DIR, name)
+     os.makedirs(folder, exist_ok=True)
+ 
++    # Bit 65 marks a request that the bench sends only once the reply before it is on the
++    # output bus, held there by out_ready, so that it is dropped.
+     lines = []
+-    for idle, last, data in stream.words:
++    for number, (idle, last, data) in enumerate(stream.words):
+         assert 0 <= idle <= 255
+-        lines.append("%020x" % (idle << 72 | last << 64 | data))
++        held_drop = int(number in stream.held_drops)
++        lines.append("%020x" % (idle << 72 | held_drop << 65 | last << 64 | data))
      with open(os.path.join(folder, "input.hex"), "w") as handle:
          handle.write(title + "\n".join(lines) + "\n")
  
 -    lines = ["%024x" % (status << 89 | last << 88 | addr << 64 | data) for status, last, addr, data in beats]
 +    # Above the beat, a reply line holds how the bench judges its error bit: bit 90 bit 12 is
 +    # left to bus timing, bit 91 a setting may land at the edge of its first offer, bit 92 it
-+    # and the reply before report one setting between them.
-+    report, (end_error, end_free) = engine.error_report()
-+    marks = iter([free | open_edge << 1 | pair << 2 for _, free, open_edge, pair in report])
++    # and the reply before report one setting between them, bit 93 a setting that one of the
++    # two must report.
++    report, (end_error, end_free, end_some) = engine.error_report()
++    marks = iter([free | open_edge << 1 | pair << 2 | some << 3 for _, free, open_edge, pair, some in report])
 +    lines = []
 +    for status, last, addr, data in beats:
 +        mark = next(marks) if status else 0
@@ -230,13 +392,15 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          handle.write(title + "\n".join(lines) + "\n")
  
 -    meta = [len(stream.words), len(beats), int(engine.error), pixel_beats, LANES, 0, 0, 0]
-+    # Line 2 is flag_error at the end, line 5 bit 0 whether the case sets it at all and bit 1
-+    # whether bus timing decides its end value.
-+    meta = [len(stream.words), len(beats), end_error, pixel_beats, LANES, int(engine.error) | end_free << 1, 0, 0]
++    # Line 2 is flag_error at the end, line 5 bit 0 whether the case sets it at all, bit 1
++    # whether bus timing decides its end value and bit 2 a setting that the last reply reports
++    # or that stays on the flag.
++    meta = [len(stream.words), len(beats), end_error, pixel_beats, LANES,
++            int(engine.error) | end_free << 1 | end_some << 2, 0, 0]
      with open(os.path.join(folder, "meta.hex"), "w") as handle:
          handle.write(title + "\n".join("%08x" % value for value in meta) + "\n")
  
-@@ -943,7 +1128,7 @@
+@@ -943,7 +1268,7 @@
          "words": len(stream.words),
          "beats": len(beats),
          "pixel_beats": pixel_beats,
@@ -245,7 +409,6 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          "bpp": 64.0 * sum(stream.chunk_lengths) / pixels if pixels else 0.0,
          "code": stream.bits / pixels if pixels else 0.0,
          "notes": stream.notes,
-diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -405,20 +405,25 @@
@@ -260,20 +423,21 @@ diff -ruN a/model/test_model.py b/model/test_model.py
          expect = read_hex(os.path.join(folder, "expect.hex"))
          meta = read_hex(os.path.join(folder, "meta.hex"))
 -        engine = Engine()
-+        engine = gen_cases.PacedEngine()
++        engine = gen_cases.PacedEngine(number for number, word in enumerate(words) if word >> 65 & 1)
          for word in words:
-             assert word >> 65 & 0x7F == 0
+-            assert word >> 65 & 0x7F == 0
++            assert word >> 66 & 0x3F == 0
              engine.feed(word & ((1 << 64) - 1), word >> 64 & 1)
 -        beats = [status << 89 | last << 88 | addr << 64 | data for status, last, addr, data in engine.beats()]
-+        report, (end_error, end_free) = engine.error_report()
-+        marks = iter([free | open_edge << 1 | pair << 2 for _, free, open_edge, pair in report])
++        report, (end_error, end_free, end_some) = engine.error_report()
++        marks = iter([free | open_edge << 1 | pair << 2 | some << 3 for _, free, open_edge, pair, some in report])
 +        beats = [(next(marks) if status else 0) << 90 | status << 89 | last << 88 | addr << 64 | data
 +                 for status, last, addr, data in engine.beats()]
          assert beats == expect, folder
          pixel_beats = sum(1 for beat in beats if not beat >> 89 & 1)
 -        assert meta == [len(words), len(beats), int(engine.error), pixel_beats, LANES, 0, 0, 0], folder
 +        assert meta == [len(words), len(beats), end_error, pixel_beats, LANES,
-+                        int(engine.error) | end_free << 1, 0, 0], folder
++                        int(engine.error) | end_free << 1 | end_some << 2, 0, 0], folder
  
  
  def main():
