@@ -1,4 +1,3 @@
-diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -54,7 +54,11 @@
@@ -7,25 +6,23 @@ diff -ruN a/design.json b/design.json
        "+test=worst +case=worst,flat,clamp +ready=random +seed=4",
 -      "+test=backpressure +case=step,worst +ready=random +seed=7 +in_gaps=2"
 +      "+test=backpressure +case=step,worst +ready=random +seed=7 +in_gaps=2",
-+      "+test=error_report +case=report,short_chunk,status2 +ready=random +seed=11",
-+      "+test=offer_edge +case=error_timing,short_chunk +require=offer",
-+      "+test=held_reply +case=error_timing,report +ready=hold_replies +require=held",
++      "+test=error_report +case=report,short_chunk,status2,drop_held,long_chunk,later_cases +ready=random +seed=11",
++      "+test=offer_edge +case=error_timing,short_chunk,long_chunk +require=offer",
++      "+test=held_reply +case=error_timing,report,drop_held,long_chunk,later_cases +ready=hold_replies +require=held",
 +      "+test=reset +case=late,report +traffic=report_reset +seed=6 +require=reset"
      ]
    },
    "spec": "doc/spec.rst",
-diff -ruN a/tb/runs.txt b/tb/runs.txt
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
 @@ -10,3 +10,7 @@
  +test=reset +case=small +traffic=workload +seed=5                                                             # random start and resets, reset in mid-traffic held the minimum length, access right after it, reset with the lanes stalled
  +test=worst +case=worst,flat,clamp +ready=random +seed=4                                                      # 12-bit codes on every slot, flat content, C held at 127 and -128
  +test=backpressure +case=step,worst +ready=random +seed=7 +in_gaps=2                                          # random backpressure and input gaps with all four lanes busy and every code at its longest
-++test=error_report +case=report,short_chunk,status2 +ready=random +seed=11                                    # errors before a reply reported in its bit 12, two before one reply, a reply reporting none, the short chunk shown in one or two replies
-++test=offer_edge +case=error_timing,short_chunk +require=offer                                                # an error case at the edge of a reply's first offer stays on flag_error for the next reply
-++test=held_reply +case=error_timing,report +ready=hold_replies +require=held                                  # each reply held 40 cycles by out_ready, an error case while it is held goes to the next reply
+++test=error_report +case=report,short_chunk,status2,drop_held,long_chunk,later_cases +ready=random +seed=11   # errors before a reply reported in its bit 12, two before one reply, a reply reporting none, the drop with a group open and with the reply held, short and long chunks and a case that leads to later ones shown in one or more replies
+++test=offer_edge +case=error_timing,short_chunk,long_chunk +require=offer                                     # an error case at the edge of a reply's first offer stays on flag_error for the next reply
+++test=held_reply +case=error_timing,report,drop_held,long_chunk,later_cases +ready=hold_replies +require=held # each reply held 40 cycles by out_ready, an error case or a dropped request while it is held goes to the next reply
 ++test=reset +case=late,report +traffic=report_reset +seed=6 +require=reset                                    # reset between an error case and its reply, the replies after reset report only later errors
-diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
 --- a/tb/tile_engine_tb.sv
 +++ b/tb/tile_engine_tb.sv
 @@ -15,6 +15,9 @@
@@ -49,16 +46,17 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
  
    string case_names [MAX_CASES];
    int    case_count    = 0;
-@@ -88,6 +95,8 @@
+@@ -88,6 +95,9 @@
    int          pixel_beat_count = 0;
    int          reply_count  = 0;
    bit          expected_error  = 1'b0;
 +  bit          case_sets_error = 1'b0;
 +  bit          end_error_free  = 1'b0;
++  bit          end_error_some  = 1'b0;
  
    // CYCLE STATE
    typedef struct packed {
-@@ -109,6 +118,15 @@
+@@ -109,6 +119,15 @@
    longint      edge_count    = 0;
    int unsigned random_state           = 32'h1234_5678;
  
@@ -74,7 +72,7 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
    bit          checks_on     = 1'b0;
    bit          traffic_on    = 1'b0;
    bit          random_traffic    = 1'b0;
-@@ -125,12 +143,13 @@
+@@ -125,12 +144,13 @@
    int          beat_index      = 0;
    int          replies_seen  = 0;
    int          answered_sent = 0;
@@ -89,7 +87,7 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
    bit          hold_low      = 1'b0;
    longint      hold_low_until = -1;
    longint      hold_low_start = -1;
-@@ -144,6 +163,7 @@
+@@ -144,6 +164,7 @@
    int          segment_left  = 0;
    int          segment_percent   = 100;
    bit          long_low      = 1'b0;
@@ -97,16 +95,17 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
  
    // random traffic
    bit          random_offering = 1'b0;
-@@ -204,6 +224,8 @@
+@@ -204,6 +225,9 @@
      beat_count       = int'(meta_lines[1]);
      expected_error   = meta_lines[2][0];
      pixel_beat_count = int'(meta_lines[3]);
 +    case_sets_error  = meta_lines[5][0];
 +    end_error_free   = meta_lines[5][1];
++    end_error_some   = meta_lines[5][2];
      if (meta_lines[4] != LANES)
        fail($sformatf("case %s was made for LANES = %0d", name, meta_lines[4]));
      if (word_count < 1 || word_count >= MAX_WORDS || beat_count >= MAX_BEATS)
-@@ -231,8 +253,9 @@
+@@ -231,8 +255,9 @@
      if (beat_count - reply_count != pixel_beat_count)
        fail($sformatf("case %s: %0d pixel beats in expect.hex, %0d in meta.hex",
                       name, beat_count - reply_count, pixel_beat_count));
@@ -118,7 +117,7 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
    endtask
  
    // OUTPUT SAMPLE
-@@ -292,18 +315,57 @@
+@@ -292,18 +317,57 @@
        fail("flag_idle is 1 in the cycle after the output held a beat");
      if (last_word_edge >= 0 && edge_count >= last_word_edge + 5 && beat_index < beat_count && sample.flag_idle !== 1'b0)
        fail($sformatf("flag_idle is 1 with %0d of %0d beats still to come", beat_count - beat_index, beat_count));
@@ -182,12 +181,13 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
      offering   = 1'b0;
      gap_loaded = 1'b0;
      if (hold_low && word_index == hold_word)
-@@ -320,6 +382,19 @@
+@@ -320,6 +384,23 @@
        fail($sformatf("beat %0d is more than the %0d expected: %s", beat_index, beat_count,
                       beat_text(sample.out_status, sample.out_last, sample.out_addr, sample.out_data)));
      expected = expected_beats[beat_index];
-+    // Above a reply the case marks bit 12 left to bus timing (90) and a
-+    // setting that this reply or the one before reports, not both (92).
++    // Above a reply the case marks bit 12 left to bus timing (90), a setting
++    // that this reply or the one before reports, not both (92), and settings
++    // that one of the two must report (93), the interval rule.
 +    if (expected[89]) begin
 +      if (expected[90]) begin
 +        expected[12] = sample.out_data[12];
@@ -197,12 +197,15 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
 +      if (expected[92] && sample.out_data[12] === last_reply_error)
 +        fail($sformatf("reply %0d and the one before report one error case between them, but bit 12 is %b in both",
 +                       replies_seen, last_reply_error));
++      if (expected[93] && sample.out_data[12] !== 1'b1 && last_reply_error !== 1'b1)
++        fail($sformatf("reply %0d and the one before both have bit 12 at 0, but an error case between their requests is reported by one of them",
++                       replies_seen));
 +      last_reply_error = sample.out_data[12];
 +    end
      if (sample.out_status !== expected[89] || sample.out_last !== expected[88] ||
          sample.out_addr !== expected[87:64] || sample.out_data !== expected[63:0])
        fail($sformatf("beat %0d mismatch: expected %s, got %s", beat_index,
-@@ -340,7 +415,9 @@
+@@ -340,7 +421,9 @@
        reset_edge++;
        if (resets_done > 0 || reset_edge > 1)
          check_reset_edge();
@@ -213,7 +216,7 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
        return;
      end
      if (!checks_on)
-@@ -348,6 +425,7 @@
+@@ -348,6 +431,7 @@
  
      check_known();
      check_output_hold();
@@ -221,7 +224,16 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
      if (release_pending) begin
        if (sample.in_ready === 1'b1)
          release_pending = 1'b0;
-@@ -465,6 +543,16 @@
+@@ -391,6 +475,8 @@
+       end
+       if (gap_left > 0) begin
+         gap_left--;
++      end else if (input_words[word_index][65] && !(sample.out_valid === 1'b1 && sample.out_status === 1'b1)) begin
++        // a request to be dropped waits for the reply before it on the bus
+       end else if (stop_rule != STOP_BACKED && word_is_request(word_index) && request_answered(word_index) &&
+                    replies_seen < answered_sent) begin
+         // earlier replies still out
+@@ -465,6 +551,16 @@
          segment_left--;
          ready = !long_low;
        end
@@ -238,7 +250,7 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
        default:
          ready = 1'b1;
      endcase
-@@ -559,12 +647,13 @@
+@@ -559,12 +655,13 @@
      beat_index      = 0;
      replies_seen    = 0;
      answered_sent   = 0;
@@ -253,7 +265,7 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
      hold_low        = 1'b0;
      hold_low_until  = -1;
      blocked_cycles  = 0;
-@@ -573,6 +662,7 @@
+@@ -573,6 +670,7 @@
      held_words      = 0;
      segment_left    = 0;
      long_low        = 1'b0;
@@ -261,16 +273,19 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
      traffic_on      = 1'b1;
      if (first_now) begin
        gap_loaded = 1'b1;
-@@ -605,7 +695,7 @@
+@@ -605,8 +703,10 @@
        if (sample.out_valid !== 1'b0)
          fail("out_valid rose after the last expected beat");
      end
 -    if (sample.flag_error !== expected_error)
 +    if (!end_error_free && sample.flag_error !== expected_error)
        fail($sformatf("flag_error is %b at the end, expected %0d", sample.flag_error, expected_error));
++    if (end_error_some && last_reply_error !== 1'b1 && sample.flag_error !== 1'b1)
++      fail("flag_error is 0 at the end and the last reply has bit 12 at 0, but an error case after the request before it is reported by neither");
      traffic_on = 1'b0;
      in_valid   = 1'b0;
-@@ -648,6 +738,13 @@
+ 
+@@ -648,6 +748,13 @@
      finish_case();
    endtask
  
@@ -284,7 +299,7 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
    // RESET SEQUENCE
    task automatic reset_sequence();
      bit stopped;
-@@ -673,6 +770,7 @@
+@@ -673,6 +780,7 @@
        ready_mode = READY_ALWAYS;
        run_case(stopped);
        $display("reset in mid-traffic at edge %0d after %0d words and %0d beats", edge_count, word_index, beat_index);
@@ -292,7 +307,7 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
        stop_rule = STOP_NEVER;
        apply_reset(RESET_EDGES, 0.3);
        start_case(case_names[pass], 1'b1);
-@@ -686,6 +784,7 @@
+@@ -686,6 +794,7 @@
      run_case(stopped);
      $display("reset with the engine backed up at edge %0d after %0d words and %0d beats",
               edge_count, word_index, beat_index);
@@ -300,7 +315,7 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
      stop_rule = STOP_NEVER;
      apply_reset(RESET_EDGES, 0.3);
      start_case(case_names[0], 1'b1);
-@@ -712,6 +811,7 @@
+@@ -712,6 +821,7 @@
      void'($value$plusargs("in_gaps=%d", extra_gap));
      void'($value$plusargs("watchdog=%d", watchdog));
      void'($value$plusargs("max_cycles=%d", max_cycles));
@@ -308,7 +323,7 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
      workload = test_name == "workload";
  
      if (period_ns < 1.0 || period_ns > 1000.0)
-@@ -722,6 +822,7 @@
+@@ -722,6 +832,7 @@
        "toggle":      ready_mode = READY_TOGGLE;
        "after_valid": ready_mode = READY_AFTER;
        "long":        ready_mode = READY_LONG;
@@ -316,7 +331,7 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
        default:       fail($sformatf("unknown +ready=%s", ready_name));
      endcase
      random_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
-@@ -742,6 +843,21 @@
+@@ -742,6 +853,21 @@
        end
      if (case_count == 0)
        fail("no +case given");
@@ -338,7 +353,7 @@ diff -ruN a/tb/tile_engine_tb.sv b/tb/tile_engine_tb.sv
      if (test_name == "reset" && traffic_name == "")
        fail("+test=reset needs +traffic=<case>");
      $display("test %s: %0d case(s) from %s, out_ready %s, seed %0d, input gaps up to %0d, period %0.3f ns",
-@@ -767,6 +883,15 @@
+@@ -767,6 +893,15 @@
        end
      end
  
