@@ -487,6 +487,20 @@ commit that carries it.
        cut-short and unterminated chunks, and reset between a case and its
        reply. Mutants: clear at the transfer, clear at every held edge, bit
        12 taken after the edge.
-     - No run yet
-     - Open, bench. The checks at the ports that it asks of the interface
-       specification are in cd8514f.
+     - The bench patches on a copy with the RTL patch, its assertions
+       compiled in: 16 of 16 runs pass and no assertion fires. On the
+       released RTL 6 runs fail, each at its first reply after an error
+       case. The clear at the transfer fails 6 runs and the clear at every
+       held edge fails 2, the error_report run at drop_held and the
+       held_reply run, with the RTL's assertions removed so that only the
+       bench judges. The mutant with bit 12 taken after the edge was not
+       run.
+     - Open only for the mutant with bit 12 taken after the edge. The rest
+       is in f4b26a1, c28626c and e2e42b9. The bench checks the ports as the interface specification lists
+       them, and the interval rule per pair of replies and at the end. The
+       cases drop_held (the drop with the reply held, where status2 is the
+       drop with a group open), long_chunk (the third case set at two
+       units) and later_cases (a discarded group start whose chunks span
+       three request intervals) join report, short_chunk, error_timing and
+       report_reset. The case marks come from the model through the case
+       generator, not from the RTL patch.
