@@ -98,6 +98,11 @@ fallback, the report and clear where the band placer's output register loads
 the reply, reads flops only but changes the specification's definition, and
 needs the requester's agreement.
 
+The detailed route of revision A's change (4 threads, on the map stage's
+guides) ended with 0 violations and 0 antenna violations, and the wire grew
+from 2,885,637 to 2,888,071 um. No diode was needed. Its extraction,
+sign-off timing and the frozen check have not been run.
+
 The ``nor4_1`` that feeds the new ``a21oi_2`` drives 51 um to it and reads
 1.46 ns of slew on the estimates; a spare buffer or a closer gate is needed
 there.
