@@ -78,6 +78,7 @@ include flow/layout.mk
 include flow/checks.mk
 include flow/eco.mk
 include flow/grade.mk
+include flow/eco_flag.mk
 endif
 LAYOUT_FINAL ?= place
 

@@ -223,37 +223,28 @@ join_pin [$report_mux findITerm X] $bit12_net
 join_pin $bit12_pin $bit12_net
 
 # flag_error clears where a status word loads, unless a case sets it then. Its
-# next state is ~rst & (errors | flag_error): the flag's own term leaves the OR
-# (its pin goes to a tie cell), and an AND-OR-invert in place of the last gate
-# adds flag_error & ~report, so that the late report term meets two gates only.
+# next state was ~rst & (errors | flag_error). The flag's own term leaves the
+# old gates (its pin goes to a tie cell), whose last gate then gives
+# ~rst & errors, and spares add ~rst & flag_error & ~report after it, so that
+# the late report term meets four small gates. The weak gates ahead of the
+# old last gate keep their short wires.
 set last_gate [driver_cell [[$flag findITerm D] getNet]]
 if {![regexp {__nor2_} [[$last_gate getMaster] getName]]} {
     error "flag_error's last gate [$last_gate getName] is [[$last_gate getMaster] getName], not a NOR"
 }
-set chain_gate [$hold_pin getInst]
-set errors_pin ""
-for {set step 0} {$step < 6 && $errors_pin eq ""} {incr step} {
-    set loads {}
-    foreach iterm [[output_net $chain_gate] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
+set errors_net [[$flag findITerm D] getNet]
+set reset_pin ""
+foreach input [input_pins $last_gate] {
+    set driver [driver_cell [$input getNet]]
+    if {$driver ne "" && [regexp {__(clk)?buf_} [[$driver getMaster] getName]]} {
+        set reset_pin $input
     }
-    if {[llength $loads] != 1} {
-        error "[$chain_gate getName] drives [llength $loads] pins on the way to flag_error"
-    }
-    if {[[lindex $loads 0] getInst] eq $last_gate} {
-        set errors_pin [lindex $loads 0]
-    }
-    set chain_gate [[lindex $loads 0] getInst]
 }
-if {$errors_pin eq ""} {
-    error "no way from [pin_name $hold_pin] to flag_error's last gate"
+if {$reset_pin eq ""} {
+    error "no reset input at flag_error's last gate [$last_gate getName]"
 }
-set errors_n [$errors_pin getNet]
-set reset_pin [$last_gate findITerm [expr {[[$errors_pin getMTerm] getName] eq "A" ? "B" : "A"}]]
 set reset_net [$reset_pin getNet]
-puts "flag_error: errors (inverted) on [$errors_n getName], reset on [$reset_net getName], last gate [$last_gate getName]"
+puts "flag_error: reset on [$reset_net getName], last gate [$last_gate getName]"
 
 set report_gate [take_spare nand2_2 $skid_point]
 join_pin [$report_gate findITerm A] $load_net
@@ -266,22 +257,28 @@ join_pin [$keep_gate findITerm A] $flag_net
 join_pin [$keep_gate findITerm B] $report_near
 set keep_n [new_net keep_n]
 join_pin [$keep_gate findITerm Y] $keep_n
-set next_gate [take_spare a21oi_2 [cell_center [driver_cell $errors_n]]]
-join_pin [$next_gate findITerm A1] $errors_n
-join_pin [$next_gate findITerm A2] $keep_n
-join_pin [$next_gate findITerm B1] $reset_net
+set hold_gate [take_spare nor2_2 $flag_point]
+join_pin [$hold_gate findITerm A] $reset_net
+join_pin [$hold_gate findITerm B] $keep_n
+set hold_net [new_net hold]
+join_pin [$hold_gate findITerm Y] $hold_net
+set merge_gate [take_spare nor2_2 [cell_center $flag]]
+join_pin [$merge_gate findITerm A] $errors_net
+join_pin [$merge_gate findITerm B] $hold_net
+set merge_n [new_net next_n]
+join_pin [$merge_gate findITerm Y] $merge_n
+set next_gate [take_spare inv_2 [cell_center $flag]]
+join_pin [$next_gate findITerm A] $merge_n
 set next_net [new_net next]
 join_pin [$next_gate findITerm Y] $next_net
 join_pin [$flag findITerm D] $next_net
 
-# The flag's old term and the old last gate's errors input take logic 0 from the tie cell of the
-# group that gave the AND-OR-invert, so that the errors gate drives the new gate alone.
+# The flag's old term takes logic 0 from the tie cell of the group that gave the last inverter.
 regexp "^(${SPARE_PREFIX}_\\d+)_" [$next_gate getName] -> group
 set group_tie [[block] findNet ${group}_tie_lo]
 $group_tie setDoNotTouch 0
 lappend tie_nets $group_tie
 join_pin $hold_pin $group_tie
-join_pin $errors_pin $group_tie
 
 # The used spares and the tie nets are kept again.
 foreach name $used_spares {
