@@ -70,48 +70,60 @@ its load enable) and maps the patch onto the nearest free spares. It lifts
 and restores the spares' keep, destroys the wires of the touched nets only,
 and routes them globally. ``flow/eco_flag_route.tcl`` routes them in detail.
 
-On both revisions it used 8 spares: ``mux2_2`` for bit 12 beside the output
-register, ``nand2_2`` for the report term, a ``nand2_2`` and an ``a21oi_2``
-in place of the flag's last gate near ``flag_error``, and four ``buf_4`` on
-the two 900 um nets between the output skid buffer and the flag. The flag's
-own term in the old next-state gates goes to the tie cell of the group that
-gave the ``a21oi_2``, so that the late report term meets two gates only.
+On both revisions it uses 10 spares: ``mux2_2`` for bit 12 beside the
+output register, ``nand2_2`` for the report term, four ``buf_4`` on the two
+900 um nets between the output skid buffer and the flag, and near
+``flag_error`` a ``nand2_2``, two ``nor2_2`` and an ``inv_2`` after the old
+last gate. The flag's own term in the old next-state gates goes to the tie
+cell of the spare group that gave the inverter. The old last gate then gives
+``~rst & errors``, and the spares add ``~rst & flag_error & ~report`` to it.
 
-Timing on global-route estimates at ss:
+Three mappings were tried on release 1.4's databases (setup of
+``flag_error``'s next state at ss):
 
-==========================  ==============  ==============
-Path                        Revision A      Revision B
-==========================  ==============  ==============
-``flag_error`` next state   +1.016 ns       -0.952 ns
-Worst of the design         +0.574 ns       -0.952 ns
-==========================  ==============  ==============
+======================================  ==============  ================  ==============
+Mapping                                 A, estimates    A, routed         B, estimates
+======================================  ==============  ================  ==============
+clear ANDed into the flag's own term    -0.191 ns       not routed        not run
+AND-OR-invert in place of the last      +1.016 ns       +1.28 ns, but     -0.952 ns
+gate                                                    1.22 ns of slew
+two NORs and an inverter after the      +0.821 ns       +1.13 ns          -1.114 ns
+last gate (kept)
+======================================  ==============  ================  ==============
 
-A first mapping that kept the old gates and ANDed the clear into the flag's
-own term read -0.191 ns on revision A, since the report term then crossed
-five more gates. Revision B misses because ``out_ready`` arrives with 6.5 ns
-of input delay through the repeaters from its east pin, and the report term
-must then cross 900 um to ``flag_error``. Revision B's worst path is already
-``out_ready`` into the output register (+0.321 ns). The specification's
-wording (the clear at the first offer on ``out_*``) therefore cannot be met
-on revision B from these spares; review row E2 stays open. The review's
-fallback, the report and clear where the band placer's output register loads
-the reply, reads flops only but changes the specification's definition, and
-needs the requester's agreement.
+The first kept the old gates and put the clear five gates before the flop.
+The second met timing but left the old ``nor4_1`` driving 51 um of wire to
+the spare, 1.22 ns of slew against the 0.75 ns limit. The third keeps every
+weak old gate on its short wire. "Routed" is the flow's extraction after the
+detailed route and the finish stage.
 
-The detailed route of revision A's change (4 threads, on the map stage's
-guides) ended with 0 violations and 0 antenna violations, and the wire grew
-from 2,885,637 to 2,888,071 um. No diode was needed. Its extraction,
-sign-off timing and the frozen check have not been run.
+Revision A's change (the third mapping) routed in detail with 0 violations
+and 0 antenna violations and needed no diode. The finish stage read setup
++0.617 ns and hold +0.059 ns for the whole design, as before the change, with
+``flag_error`` at +1.13 ns setup and +0.49 ns hold, bit 12 at +2.71 ns, and no
+slew or capacitance miss. Sign-off timing, the frozen check and the
+equivalence proofs have not been run on it.
 
-The ``nor4_1`` that feeds the new ``a21oi_2`` drives 51 um to it and reads
-1.46 ns of slew on the estimates; a spare buffer or a closer gate is needed
-there.
+Revision B misses because ``out_ready`` arrives with 6.5 ns of input delay
+through the repeaters from its east pin, and the report term must then cross
+900 um to ``flag_error``. Revision B's worst path is already ``out_ready``
+into the output register (+0.321 ns). The specification's wording (the clear
+at the first offer on ``out_*``) therefore cannot be met on revision B from
+these spares, and review row E2 stays open. The review's fallback, the
+report and clear where the band placer's output register loads the reply,
+reads flops only but changes the specification's definition, and needs the
+requester's agreement.
+
+The patched RTL synthesizes (``make flag-synth``, 13,541 registers as the
+released RTL) and the equivalence tool proves that netlist equal to the
+patched RTL (``make flag-equivalence``). That netlist is the one sign-off is
+to compare revisions A1 and B1 with.
 
 Open
 ----
 
 - Revision B1's timing (E2), above.
-- The make rules (patched copies, synthesis of the patched RTL, the ECO
-  stages, the finish stage and hand-off views), the configurations of
-  revisions A1 and B1 with their ``[frozen]`` tables, the chain of
-  equivalence proofs, and sign-off.
+- The make rules for the ECO stages, the finish stage and the hand-off
+  views (the patched copies and their synthesis are in
+  ``flow/eco_flag.mk``), the configurations of revisions A1 and B1 with
+  their ``[frozen]`` tables, the chain of equivalence proofs, and sign-off.
