@@ -244,7 +244,7 @@ commit that carries it.
        carries no revision. A constant reply bit would tell it, but only if
        the requester lets bits 15:13 change.
      - No run yet
-     - Closed in fc7eb13. The specification has a section Revisions A1 and
+     - Closed in 763a0b2. The specification has a section Revisions A1 and
        B1 after Revision B, with a table of bit 12 and the flag's fall per
        revision, and its reply table and section Errors name the revisions.
        The interface specification names them in Flags and in a section of
@@ -293,7 +293,7 @@ commit that carries it.
        codes do not fit. In the row of the chunk header with ``in_last``,
        write "the chunk's first slot (slot 32j of the group)" for "slot 0".
      - No run yet
-     - Closed in fc7eb13. The row of the chunk without ``in_last`` on the
+     - Closed in 763a0b2. The row of the chunk without ``in_last`` on the
        word that its length names is added, and the empty chunk's second
        setting is at the chunk's first slot (slot 32j of the group).
    * - E4
@@ -310,7 +310,7 @@ commit that carries it.
        later cases, each a setting of its own, with these two examples, so
        that the controller and the bench expect them.
      - No run yet
-     - Closed in fc7eb13. A section Cases that lead to later cases gives
+     - Closed in 763a0b2. A section Cases that lead to later cases gives
        the discarded group start and the discarded chunk, and code errors of
        later chunks of a group after a code error or a short chunk.
    * - E5
@@ -331,7 +331,7 @@ commit that carries it.
        that no reply behind the open group comes, and that the controller
        resets. Repeat it in the integration notes.
      - No run yet
-     - Closed in fc7eb13. The claim is now the section Recovery without
+     - Closed in 763a0b2. The claim is now the section Recovery without
        reset, limited to the five cases that discard no chunk and no group
        start. Any other case needs a reset, and since bit 12 does not name
        the case the controller goes on only where it knows what it sent. The
@@ -356,7 +356,7 @@ commit that carries it.
        second bullet, write "every setting that the parser makes at a word
        accepted no later than".
      - No run yet
-     - Closed in fc7eb13. The section Error report gives the first reply
+     - Closed in 763a0b2. The section Error report gives the first reply
        first offered after the setting's edge and the interval rule (reply
        k-1 or k), and its second bullet covers the parser's settings only.
        The model is unchanged. It predicts at most one reply per case, and
@@ -382,7 +382,7 @@ commit that carries it.
        controller also sees the drop as a tag without a reply, ahead of the
        reply to its next request.
      - No run yet
-     - Closed in fc7eb13. The section Status request and the row Two status
+     - Closed in 763a0b2. The section Status request and the row Two status
        requests say that the parser decides at its take, that an early
        request may be answered or dropped, which reply reports the drop, and
        that the drop shows as a tag without a reply. The model drops a
@@ -403,7 +403,7 @@ commit that carries it.
        name the error bit in the section Registers, where it lists what the
        reply carries.
      - No run yet
-     - Closed in fc7eb13. The specification's section Idle, the interface's
+     - Closed in 763a0b2. The specification's section Idle, the interface's
        Flags and Registers, and the integration notes' section Error
        report.
    * - E9
@@ -425,7 +425,7 @@ commit that carries it.
        bench still checks against the old behaviour, so its last case did
        not run. A mutant without bit 12 and one that clears at the transfer each fire
        an assertion in the reset run.
-     - Closed in fc7eb13 and 023dbac. The Flags entry reads "until the first
+     - Closed in 763a0b2 and afaf38c. The Flags entry reads "until the first
        offer of a reply, or until reset", and the bullets are checks that
        hold at the ports. The RTL patch asserts the flag's next state
        (``error_set_wins``, ``error_falls_at_report``,
@@ -452,7 +452,7 @@ commit that carries it.
        an assertion in the reset run.
      - Accepted. The clear is gated by the load, since the patch's
        ``report_load`` includes the output register's ``load`` and a beat to
-       load. The assertions of E9 were added in 023dbac. The four-state reset
+       load. The assertions of E9 were added in afaf38c. The four-state reset
        check runs on the ECO netlist with the ECO.
    * - E11
      - We looked for a second reading and found none. A beat is never
@@ -496,7 +496,7 @@ commit that carries it.
        bench judges. The mutant with bit 12 taken after the edge was not
        run.
      - Open only for the mutant with bit 12 taken after the edge. The rest
-       is in 86e5723, 0819a9d and 903610e. The bench checks the ports as the interface specification lists
+       is in ef22cdc, 0f1493a and 400f166. The bench checks the ports as the interface specification lists
        them, and the interval rule per pair of replies and at the end. The
        cases drop_held (the drop with the reply held, where status2 is the
        drop with a group open), long_chunk (the third case set at two
