@@ -70,7 +70,9 @@ planted fault caught) and four-state reset on each. The frozen check found
 no change to revision A's clock tree, logic, outline or pins but the
 ``out_*`` pins.
 
-CI_PARAGRAPH
+``make ci`` (``.ci/run`` with an empty home folder) passed 9 of 9 steps on a
+fresh clone of e45639f in 560 s. Its floorplan step now measures the spare
+cells on the placed design.
 
 Open
 ----
