@@ -161,7 +161,9 @@ repaired to 0.10 ns once routed, in the same repair round as slew and
 capacitance. The grade's make sets them (``GRADE_KNOBS`` in
 ``flow/grade.mk``: ``FLOW_HOLD_MARGIN`` and ``FLOW_ROUTED_HOLD_MARGIN``, read
 by ``flow/settings.tcl``; they join the stages' hashes); revision A and B keep
-0.15 ns and no routed hold repair. The routed repair's first round padded 172
+0.15 ns and no routed hold repair. Since release 1.4 all three layouts
+repair to 0.05 ns and 0.06 ns routed, and the grade sets no margins of its
+own (runs/spare_cells.rst). The routed repair's first round padded 172
 ends with 1,413 buffers and was undone by its own guard (hold elsewhere fell
 to -0.161 ns); its second round kept 168 buffers and its third 6, ending at
 setup +0.205 ns and hold +0.101 ns on its extraction.
