@@ -274,9 +274,19 @@ commit that carries it.
        flag clears at an edge one or more cycles before the first offer, and
        a setting after that edge goes to the next reply. That departs from
        the request's wording and needs the requester's agreement.
-     - No run yet
-     - Open, for the layout engineer. Timed on the routed layouts by the
-       ECO.
+     - The change's finish stage on the extracted wires of both routed
+       layouts, and sign-off timing of revisions A1 and B1 (Metal-only change
+       of the error flag, in the run records).
+     - Closed without the fallback. The first mappings took the report term
+       from the output register's load and missed by 1.1 ns on revision B, as
+       feared. The mapping now takes ``out_ready`` from its repeated net, ahead
+       of the load's gates, into one ``o21ai_2`` beside the output skid
+       buffer, whose other inputs (``out_valid`` inverted, and word and status
+       select ANDed) are registered state. The report term then leaves at
+       11.3 ns in place of 13.5 ns, and ``flag_error``'s next state meets on
+       both revisions at the specification's wording. The tap adds one load to
+       the ``out_ready`` repeater, which costs revision B's worst port path
+       34 ps on the flow's extraction.
    * - E3
      - A chunk header names three payload words and the sender sends five,
        with ``in_last`` on the fifth. The parser flags the third word (no

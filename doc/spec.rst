@@ -1047,10 +1047,17 @@ base layers, pins, clock tree and port budgets, and its sign-off limits,
 No register is added, since the spare groups hold no flop. Two existing flops
 take a new next state, ``flag_error`` and bit 12 of the output skid buffer's
 output register. At a load of a reply, bit 12 takes ``flag_error`` and the flag
-loses its hold term. One mapping needs at most two ``mux2_2``, two ``nand2_2``
-and one ``inv_2``, with repeaters where the wires are long. The clear takes
-``out_ready`` through the output register's load, so the ECO times that path on
-both routed layouts.
+loses its hold term. The clear depends on ``out_ready`` in the same cycle,
+which revision B gives 6.5 ns of input delay, and ``flag_error`` sits about
+900 um from the output skid buffer. The report term is therefore built beside
+the skid buffer as an OR-AND-invert of ``out_ready``, taken from its repeated
+net ahead of the load's gates, with registered state (``out_valid`` inverted,
+and a word to load ANDed with its status bit), so that the late input meets one
+gate before the long wire. The mapping takes 14 spares: ``mux2_2`` for bit
+12, two ``inv_2``, a ``nand2_2`` and the ``o21ai_2`` near the skid buffer,
+five ``buf_4`` on the two long nets, and a ``nand2_2``, two ``nor2_2`` and an
+``inv_2`` at the flag after its old last gate, whose own term goes to a spare
+tie cell.
 
 Revisions A and B and the 85 MHz grade keep the earlier behaviour and are not
 changed:

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/eco_flag_wires.tcl
 
 # The routed database of the revision, as released, is the start.
 read_corners
@@ -192,10 +193,11 @@ proc join_pin {iterm net} {
 
 # A net longer than ECO_FLAG_SPAN gets spare buffers along its way.
 set ECO_FLAG_SPAN 400.0             ;# um of wire a buf_4 drives, about 0.4 ns of slew at ss
-proc buffered {net from to stem} {
+# With LEAD a buffer beside the driver takes the whole wire, for a weak driver.
+proc buffered {net from to stem {lead 0}} {
     set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
     set segments [expr {max(1, int(ceil($length / $::ECO_FLAG_SPAN)))}]
-    for {set k 1} {$k < $segments} {incr k} {
+    for {set k [expr {$lead ? 0 : 1}]} {$k < $segments} {incr k} {
         set fraction [expr {double($k) / $segments}]
         set point [list [expr {[lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0])}] \
             [expr {[lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1])}]]
@@ -210,7 +212,7 @@ proc buffered {net from to stem} {
 # GATES
 set skid_point [cell_center $bit12]
 set flag_point [cell_center [$hold_pin getInst]]
-lappend touched_nets $flag_net $load_net $status_net $select12_net
+lappend touched_nets $flag_net $status_net $select12_net
 
 # Bit 12 of a status word takes flag_error at the output register's load.
 set report_mux [take_spare mux2_2 $skid_point]
@@ -246,12 +248,100 @@ if {$reset_pin eq ""} {
 set reset_net [$reset_pin getNet]
 puts "flag_error: reset on [$reset_net getName], last gate [$last_gate getName]"
 
-set report_gate [take_spare nand2_2 $skid_point]
-join_pin [$report_gate findITerm A] $load_net
-join_pin [$report_gate findITerm B] $status_net
+# The report term is load & status, where the output register loads on
+# (out_ready | ~out_valid) & word and word = skid_valid | in_fire. out_ready
+# is late (revision B gives it 6.5 ns of input delay), so the spares take it
+# from its repeated net, ahead of the load's gates, into one gate:
+# report_n = ~((out_ready | ~out_valid) & word & status), an o21ai whose
+# other inputs are registered state.
+proc traces_to_port {net port} {
+    for {set step 0} {$step < 8} {incr step} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} {
+                return 1
+            }
+        }
+        set driver [driver_cell $net]
+        if {$driver eq "" || ![regexp {__(clk)?buf_} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[lindex [input_pins $driver] 0] getNet]
+    }
+    return 0
+}
+proc cone_gates {net depth} {
+    set gates {}
+    set frontier [list $net]
+    for {set level 0} {$level < $depth} {incr level} {
+        set next {}
+        foreach n $frontier {
+            set driver [driver_cell $n]
+            if {$driver eq "" || [is_register $driver] || [lsearch -exact $gates $driver] >= 0} {
+                continue
+            }
+            lappend gates $driver
+            foreach input [input_pins $driver] {
+                lappend next [$input getNet]
+            }
+        }
+        set frontier $next
+    }
+    return $gates
+}
+set valid_net [[[find_cell {u_output_skid.out_valid$_DFFE_PP0P_}] findITerm Q] getNet]
+set free_gate ""
+foreach gate [cone_gates $load_net 6] {
+    if {![regexp {__nand2b_} [[$gate getMaster] getName]]} {
+        continue
+    }
+    if {[[$gate findITerm B] getNet] eq $valid_net && [traces_to_port [[$gate findITerm A_N] getNet] out_ready]} {
+        set free_gate $gate
+    }
+}
+if {$free_gate eq ""} {
+    error "no gate (out_ready | ~out_valid) in the cone of the load [$load_net getName]"
+}
+set ready_net [[$free_gate findITerm A_N] getNet]
+set free_net [output_net $free_gate]
+set word_net ""
+foreach gate [cone_gates $load_net 6] {
+    if {![regexp {__nand2_} [[$gate getMaster] getName]]} {
+        continue
+    }
+    foreach {a b} {A B B A} {
+        if {[[$gate findITerm $a] getNet] eq $free_net} {
+            set word_net [[$gate findITerm $b] getNet]
+        }
+    }
+}
+if {$word_net eq ""} {
+    error "no gate (out_ready | ~out_valid) & word in the cone of the load [$load_net getName]"
+}
+puts "report term: out_ready [$ready_net getName] at [$free_gate getName], out_valid [$valid_net getName],\
+    word [$word_net getName], status [$status_net getName]"
+set ready_point [cell_center $free_gate]
+lappend touched_nets $ready_net $valid_net $word_net
+
+set valid_gate [take_spare inv_2 $ready_point]
+join_pin [$valid_gate findITerm A] $valid_net
+set valid_n [new_net valid_n]
+join_pin [$valid_gate findITerm Y] $valid_n
+set status_gate [take_spare nand2_2 $ready_point]
+join_pin [$status_gate findITerm A] $word_net
+join_pin [$status_gate findITerm B] $status_net
+set status_load_n [new_net status_word_n]
+join_pin [$status_gate findITerm Y] $status_load_n
+set status_inv [take_spare inv_2 $ready_point]
+join_pin [$status_inv findITerm A] $status_load_n
+set status_load [new_net status_word]
+join_pin [$status_inv findITerm Y] $status_load
+set report_gate [take_spare o21ai_2 $ready_point]
+join_pin [$report_gate findITerm A1] $ready_net
+join_pin [$report_gate findITerm A2] $valid_n
+join_pin [$report_gate findITerm B1] $status_load
 set report_net [new_net report_n]
 join_pin [$report_gate findITerm Y] $report_net
-set report_near [buffered $report_net $skid_point $flag_point report]
+set report_near [buffered $report_net [cell_center $report_gate] $flag_point report 1]
 set keep_gate [take_spare nand2_2 $flag_point]
 join_pin [$keep_gate findITerm A] $flag_net
 join_pin [$keep_gate findITerm B] $report_near
@@ -291,6 +381,11 @@ foreach net [lsort -unique $tie_nets] {
 # ROUTES
 # Only the touched nets lose their wires; cells, places and fill stay.
 set touched_nets [lsort -unique $touched_nets]
+set file [open $results/eco_flag_nets.txt w]
+foreach net $touched_nets {
+    puts $file [format "%s %.1f %s" [$net getName] [wire_length $net] [join [concat [wire_layers $net] -] ,]]
+}
+close $file
 foreach net $touched_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -306,12 +401,14 @@ foreach name [lsort $used_spares] {
     set inst [[block] findInst $name]
     puts $file [format "%-28s %-30s %9.1f %9.1f" $name [[$inst getMaster] getName] {*}[cell_center $inst]]
 }
+puts $file "tie [$group_tie getName] [pin_name $hold_pin]"
 close $file
 
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_checks -path_delay max -fields {fanout cap slew} -digits 3
 report_checks -path_delay max -through [$flag findITerm D] -fields {fanout cap slew} -digits 3
 report_checks -path_delay max -through [$bit12 findITerm D] -fields {fanout cap slew} -digits 3
 report_check_types -max_slew -max_capacitance -violators
