@@ -1,28 +1,45 @@
 --- a/design.json
 +++ b/design.json
-@@ -54,7 +54,11 @@
+@@ -44,17 +44,17 @@
+     "seconds": 40,
+     "plusargs": [
+       "+test=workload +case=workload",
+-      "+test=rotations +case=rot0,rot90,rot180,rot270",
+-      "+test=sharing +case=step,share",
++      "+test=rotations +case=rot0,rot90,rot180,rot270,step,share",
+       "+test=stalls +case=stalls,share,rot90 +ready=random +seed=1 +in_gaps=8",
+       "+test=toggle +case=stalls,rot270 +ready=toggle",
+       "+test=after_valid +case=stalls,rot180 +ready=after_valid",
+       "+test=long +case=step,stalls +ready=long +seed=3",
+       "+test=protocol +case=late,config,status2,count +ready=random +seed=2",
        "+test=malformed +case=bad_kind,bad_length,bad_lane,no_group,dup_start,early_last,no_last,zeros,big_m,overrun",
-       "+test=reset +case=small +traffic=workload +seed=5",
+-      "+test=reset +case=small +traffic=workload +seed=5",
++      "+test=reset +case=small,late,report +traffic=workload,report_reset +seed=5 +require=reset",
        "+test=worst +case=worst,flat,clamp +ready=random +seed=4",
 -      "+test=backpressure +case=step,worst +ready=random +seed=7 +in_gaps=2"
 +      "+test=backpressure +case=step,worst +ready=random +seed=7 +in_gaps=2",
-+      "+test=error_report +case=report,short_chunk,status2,drop_held,long_chunk,later_cases +ready=random +seed=11",
-+      "+test=offer_edge +case=error_timing,short_chunk,long_chunk +require=offer",
-+      "+test=held_reply +case=error_timing,report,drop_held,long_chunk,later_cases +ready=hold_replies +require=held",
-+      "+test=reset +case=late,report +traffic=report_reset +seed=6 +require=reset"
++      "+test=error_report +case=report,short_chunk,status2,drop_held,long_chunk,later_cases,error_timing +ready=random,always,hold_replies +seed=11 +require=offer,held"
      ]
    },
    "spec": "doc/spec.rst",
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
-@@ -10,3 +10,7 @@
- +test=reset +case=small +traffic=workload +seed=5                                                             # random start and resets, reset in mid-traffic held the minimum length, access right after it, reset with the lanes stalled
+@@ -1,12 +1,12 @@
+ +test=workload +case=workload                                                                                 # sustained workload, out_ready always 1, prints FIGURE mpixels_per_s and fails below 300
+-+test=rotations +case=rot0,rot90,rot180,rot270                                                                # each rotation, band widths 4n+1 to 4n+3, partial groups, tiles outside the band, address wrap
+-+test=sharing +case=step,share                                                                                # lanes in step on the banks, one context in slots n-4 and n with another in n-3
+++test=rotations +case=rot0,rot90,rot180,rot270,step,share                                                     # each rotation, band widths 4n+1 to 4n+3, partial groups, tiles outside the band, address wrap, lanes in step on the banks, one context in slots n-4 and n with another in n-3
+ +test=stalls +case=stalls,share,rot90 +ready=random +seed=1 +in_gaps=8                                        # input gaps from the case and the bench, out_ready random in segments of 10 to 100 percent
+ +test=toggle +case=stalls,rot270 +ready=toggle                                                                # out_ready toggling every cycle
+ +test=after_valid +case=stalls,rot180 +ready=after_valid                                                      # out_ready raised only after out_valid
+ +test=long +case=step,stalls +ready=long +seed=3                                                              # long backpressure that backs up the rotator, the lanes and the input
+ +test=protocol +case=late,config,status2,count +ready=random +seed=2                                          # late first chunk, band end then status request, configuration in flight, requests under backpressure, second request dropped, more than 256 group starts before a reply
+ +test=malformed +case=bad_kind,bad_length,bad_lane,no_group,dup_start,early_last,no_last,zeros,big_m,overrun  # malformed packets and codes, beats still exact, flag_error set
+-+test=reset +case=small +traffic=workload +seed=5                                                             # random start and resets, reset in mid-traffic held the minimum length, access right after it, reset with the lanes stalled
+++test=reset +case=small,late,report +traffic=workload,report_reset +seed=5 +require=reset                     # random start and resets, each traffic case cut before each case by a reset in mid-traffic held the minimum length with an access right after it and by one with the lanes stalled, each case in capture mode, a reset between an error case and its reply, the replies after reset report only later errors
  +test=worst +case=worst,flat,clamp +ready=random +seed=4                                                      # 12-bit codes on every slot, flat content, C held at 127 and -128
  +test=backpressure +case=step,worst +ready=random +seed=7 +in_gaps=2                                          # random backpressure and input gaps with all four lanes busy and every code at its longest
-++test=error_report +case=report,short_chunk,status2,drop_held,long_chunk,later_cases +ready=random +seed=11   # errors before a reply reported in its bit 12, two before one reply, a reply reporting none, the drop with a group open and with the reply held, short and long chunks and a case that leads to later ones shown in one or more replies
-++test=offer_edge +case=error_timing,short_chunk,long_chunk +require=offer                                     # an error case at the edge of a reply's first offer stays on flag_error for the next reply
-++test=held_reply +case=error_timing,report,drop_held,long_chunk,later_cases +ready=hold_replies +require=held # each reply held 40 cycles by out_ready, an error case or a dropped request while it is held goes to the next reply
-++test=reset +case=late,report +traffic=report_reset +seed=6 +require=reset                                    # reset between an error case and its reply, the replies after reset report only later errors
+++test=error_report +case=report,short_chunk,status2,drop_held,long_chunk,later_cases,error_timing +ready=random,always,hold_replies +seed=11 +require=offer,held # the cases once for each out_ready mode: errors before a reply reported in its bit 12, two before one reply, a reply reporting none, the drop with a group open and with the reply held, short and long chunks and a case that leads to later ones shown in one or more replies; with out_ready always 1 an error case at the edge of a reply's first offer stays on flag_error for the next reply; with each reply held 40 cycles by out_ready, an error case or a dropped request while it is held goes to the next reply
 --- a/tb/tile_engine_tb.sv
 +++ b/tb/tile_engine_tb.sv
 @@ -15,6 +15,9 @@
@@ -35,7 +52,18 @@
  
    localparam int STOP_NEVER  = 0;
    localparam int STOP_MID    = 1;
-@@ -73,6 +76,10 @@
+@@ -65,17 +68,24 @@
+   real   period_ns     = 12.5;
+   string test_name     = "replay";
+   string case_list     = "";
+-  string traffic_name  = "";
+-  string ready_name    = "always";
++  string case_dir      = "tests/cases";   // the case files, from the project's root
++  string traffic_list  = "";
++  string ready_list    = "always";
+   int    ready_mode    = READY_ALWAYS;
+   int    seed          = 1;
+   int    extra_gap = 0;
    int    watchdog      = 6000;
    int    max_cycles    = 3000000;
    bit    workload      = 1'b0;
@@ -46,7 +74,12 @@
  
    string case_names [MAX_CASES];
    int    case_count    = 0;
-@@ -88,6 +95,9 @@
++  string traffic_names [$];
++  int    ready_modes   [$];
+ 
+   // CASE DATA
+   logic [79:0] input_words  [MAX_WORDS];
+@@ -88,6 +98,9 @@
    int          pixel_beat_count = 0;
    int          reply_count  = 0;
    bit          expected_error  = 1'b0;
@@ -56,7 +89,7 @@
  
    // CYCLE STATE
    typedef struct packed {
-@@ -109,6 +119,15 @@
+@@ -109,6 +122,15 @@
    longint      edge_count    = 0;
    int unsigned random_state           = 32'h1234_5678;
  
@@ -72,7 +105,7 @@
    bit          checks_on     = 1'b0;
    bit          traffic_on    = 1'b0;
    bit          random_traffic    = 1'b0;
-@@ -125,12 +144,13 @@
+@@ -125,12 +147,13 @@
    int          beat_index      = 0;
    int          replies_seen  = 0;
    int          answered_sent = 0;
@@ -87,7 +120,7 @@
    bit          hold_low      = 1'b0;
    longint      hold_low_until = -1;
    longint      hold_low_start = -1;
-@@ -144,6 +164,7 @@
+@@ -144,11 +167,26 @@
    int          segment_left  = 0;
    int          segment_percent   = 100;
    bit          long_low      = 1'b0;
@@ -95,7 +128,35 @@
  
    // random traffic
    bit          random_offering = 1'b0;
-@@ -204,6 +225,9 @@
+ 
+   // UTILITIES
++  typedef string name_list [$];
++
++  function automatic name_list split_list(input string list);
++    name_list names;
++    int       start = 0;
++    for (int i = 0; i <= list.len(); i++)
++      if (i == list.len() || list.getc(i) == ",") begin
++        if (i > start)
++          names.push_back(list.substr(start, i - 1));
++        start = i + 1;
++      end
++    return names;
++  endfunction
++
+   function automatic int unsigned next_rand();
+     random_state ^= random_state << 13;
+     random_state ^= random_state >> 17;
+@@ -188,7 +226,7 @@
+ 
+   task automatic load_case(input string name);
+     string dir;
+-    dir = {"tests/cases/", name, "/"};
++    dir = {case_dir, "/", name, "/"};
+     case_name = name;
+     check_file({dir, "meta.hex"});
+     check_file({dir, "input.hex"});
+@@ -204,6 +242,9 @@
      beat_count       = int'(meta_lines[1]);
      expected_error   = meta_lines[2][0];
      pixel_beat_count = int'(meta_lines[3]);
@@ -105,7 +166,7 @@
      if (meta_lines[4] != LANES)
        fail($sformatf("case %s was made for LANES = %0d", name, meta_lines[4]));
      if (word_count < 1 || word_count >= MAX_WORDS || beat_count >= MAX_BEATS)
-@@ -231,8 +255,9 @@
+@@ -231,8 +272,9 @@
      if (beat_count - reply_count != pixel_beat_count)
        fail($sformatf("case %s: %0d pixel beats in expect.hex, %0d in meta.hex",
                       name, beat_count - reply_count, pixel_beat_count));
@@ -117,7 +178,7 @@
    endtask
  
    // OUTPUT SAMPLE
-@@ -292,18 +317,57 @@
+@@ -292,18 +334,57 @@
        fail("flag_idle is 1 in the cycle after the output held a beat");
      if (last_word_edge >= 0 && edge_count >= last_word_edge + 5 && beat_index < beat_count && sample.flag_idle !== 1'b0)
        fail($sformatf("flag_idle is 1 with %0d of %0d beats still to come", beat_count - beat_index, beat_count));
@@ -181,7 +242,7 @@
      offering   = 1'b0;
      gap_loaded = 1'b0;
      if (hold_low && word_index == hold_word)
-@@ -320,6 +384,23 @@
+@@ -320,6 +401,23 @@
        fail($sformatf("beat %0d is more than the %0d expected: %s", beat_index, beat_count,
                       beat_text(sample.out_status, sample.out_last, sample.out_addr, sample.out_data)));
      expected = expected_beats[beat_index];
@@ -205,7 +266,7 @@
      if (sample.out_status !== expected[89] || sample.out_last !== expected[88] ||
          sample.out_addr !== expected[87:64] || sample.out_data !== expected[63:0])
        fail($sformatf("beat %0d mismatch: expected %s, got %s", beat_index,
-@@ -340,7 +421,9 @@
+@@ -340,7 +438,9 @@
        reset_edge++;
        if (resets_done > 0 || reset_edge > 1)
          check_reset_edge();
@@ -216,7 +277,7 @@
        return;
      end
      if (!checks_on)
-@@ -348,6 +431,7 @@
+@@ -348,6 +448,7 @@
  
      check_known();
      check_output_hold();
@@ -224,7 +285,7 @@
      if (release_pending) begin
        if (sample.in_ready === 1'b1)
          release_pending = 1'b0;
-@@ -391,6 +475,8 @@
+@@ -391,6 +492,8 @@
        end
        if (gap_left > 0) begin
          gap_left--;
@@ -233,7 +294,7 @@
        end else if (stop_rule != STOP_BACKED && word_is_request(word_index) && request_answered(word_index) &&
                     replies_seen < answered_sent) begin
          // earlier replies still out
-@@ -465,6 +551,16 @@
+@@ -465,6 +568,16 @@
          segment_left--;
          ready = !long_low;
        end
@@ -250,7 +311,7 @@
        default:
          ready = 1'b1;
      endcase
-@@ -559,12 +655,13 @@
+@@ -559,12 +672,13 @@
      beat_index      = 0;
      replies_seen    = 0;
      answered_sent   = 0;
@@ -265,7 +326,7 @@
      hold_low        = 1'b0;
      hold_low_until  = -1;
      blocked_cycles  = 0;
-@@ -573,6 +670,7 @@
+@@ -573,6 +687,7 @@
      held_words      = 0;
      segment_left    = 0;
      long_low        = 1'b0;
@@ -273,7 +334,7 @@
      traffic_on      = 1'b1;
      if (first_now) begin
        gap_loaded = 1'b1;
-@@ -605,8 +703,10 @@
+@@ -605,8 +720,10 @@
        if (sample.out_valid !== 1'b0)
          fail("out_valid rose after the last expected beat");
      end
@@ -285,7 +346,7 @@
      traffic_on = 1'b0;
      in_valid   = 1'b0;
  
-@@ -648,6 +748,13 @@
+@@ -648,6 +765,13 @@
      finish_case();
    endtask
  
@@ -299,23 +360,95 @@
    // RESET SEQUENCE
    task automatic reset_sequence();
      bit stopped;
-@@ -673,6 +780,7 @@
-       ready_mode = READY_ALWAYS;
-       run_case(stopped);
-       $display("reset in mid-traffic at edge %0d after %0d words and %0d beats", edge_count, word_index, beat_index);
-+      note_reset_point();
-       stop_rule = STOP_NEVER;
-       apply_reset(RESET_EDGES, 0.3);
-       start_case(case_names[pass], 1'b1);
-@@ -686,6 +794,7 @@
-     run_case(stopped);
-     $display("reset with the engine backed up at edge %0d after %0d words and %0d beats",
-              edge_count, word_index, beat_index);
-+    note_reset_point();
-     stop_rule = STOP_NEVER;
-     apply_reset(RESET_EDGES, 0.3);
-     start_case(case_names[0], 1'b1);
-@@ -712,6 +821,7 @@
+@@ -664,66 +788,84 @@
+     end
+     apply_reset(RESET_EDGES + int'(next_rand() % 4), 0.3 + real'(next_rand() % 40) / 100.0);
+ 
+-    // Reset in mid-traffic, then an access in the first cycle after it.
+-    for (int pass = 0; pass < case_count; pass++) begin
+-      if (pass > 0)
+-        apply_reset(RESET_EDGES + int'(next_rand() % 4), 0.3);
+-      start_case(traffic_name, 1'b0);
+-      stop_rule  = STOP_MID;
+-      ready_mode = READY_ALWAYS;
+-      run_case(stopped);
+-      $display("reset in mid-traffic at edge %0d after %0d words and %0d beats", edge_count, word_index, beat_index);
+-      stop_rule = STOP_NEVER;
+-      apply_reset(RESET_EDGES, 0.3);
+-      start_case(case_names[pass], 1'b1);
+-      run_case(stopped);
+-    end
++    // Each traffic case is cut by a reset before each case, once in
++    // mid-traffic with an access in the first cycle after it, and once with
++    // the engine backed up.
++    foreach (traffic_names[t])
++      for (int pass = 0; pass < case_count; pass++) begin
++        if (t > 0 || pass > 0)
++          apply_reset(RESET_EDGES + int'(next_rand() % 4), 0.3);
++        start_case(traffic_names[t], 1'b0);
++        stop_rule  = STOP_MID;
++        ready_mode = READY_ALWAYS;
++        run_case(stopped);
++        $display("reset in mid-traffic at edge %0d after %0d words and %0d beats", edge_count, word_index, beat_index);
++        note_reset_point();
++        stop_rule = STOP_NEVER;
++        apply_reset(RESET_EDGES, 0.3);
++        start_case(case_names[pass], 1'b1);
++        run_case(stopped);
+ 
+-    // Reset with the engine backed up, then the case again.
+-    apply_reset(RESET_EDGES + int'(next_rand() % 4), 0.3);
+-    start_case(traffic_name, 1'b0);
+-    stop_rule = STOP_BACKED;
+-    run_case(stopped);
+-    $display("reset with the engine backed up at edge %0d after %0d words and %0d beats",
+-             edge_count, word_index, beat_index);
+-    stop_rule = STOP_NEVER;
+-    apply_reset(RESET_EDGES, 0.3);
+-    start_case(case_names[0], 1'b1);
+-    run_case(stopped);
++        apply_reset(RESET_EDGES + int'(next_rand() % 4), 0.3);
++        start_case(traffic_names[t], 1'b0);
++        stop_rule = STOP_BACKED;
++        run_case(stopped);
++        $display("reset with the engine backed up at edge %0d after %0d words and %0d beats",
++                 edge_count, word_index, beat_index);
++        note_reset_point();
++        stop_rule = STOP_NEVER;
++        apply_reset(RESET_EDGES, 0.3);
++        start_case(case_names[pass], 1'b1);
++        run_case(stopped);
++      end
+ 
+     // Capture mode, where rst_n drives the reset without the synchronizer.
+     test_mode = 1'b1;
+-    apply_reset(RESET_EDGES, 0.3);
+-    start_case(case_names[0], 1'b0);
+-    run_case(stopped);
++    for (int pass = 0; pass < case_count; pass++) begin
++      apply_reset(RESET_EDGES, 0.3);
++      start_case(case_names[pass], 1'b0);
++      run_case(stopped);
++    end
+     test_mode = 1'b0;
+   endtask
+ 
+   // PLUSARGS
+   task automatic read_settings();
+-    string list;
+-    int    start;
++    string    list;
++    int       start;
++    name_list names;
+     void'($value$plusargs("period_ns=%f", period_ns));
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("case=%s", case_list));
+-    void'($value$plusargs("traffic=%s", traffic_name));
+-    void'($value$plusargs("ready=%s", ready_name));
++    void'($value$plusargs("cases=%s", case_dir));
++    void'($value$plusargs("traffic=%s", traffic_list));
++    void'($value$plusargs("ready=%s", ready_list));
+     void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("in_gaps=%d", extra_gap));
      void'($value$plusargs("watchdog=%d", watchdog));
      void'($value$plusargs("max_cycles=%d", max_cycles));
@@ -323,37 +456,75 @@
      workload = test_name == "workload";
  
      if (period_ns < 1.0 || period_ns > 1000.0)
-@@ -722,6 +832,7 @@
-       "toggle":      ready_mode = READY_TOGGLE;
-       "after_valid": ready_mode = READY_AFTER;
-       "long":        ready_mode = READY_LONG;
-+      "hold_replies": ready_mode = READY_HOLD;
-       default:       fail($sformatf("unknown +ready=%s", ready_name));
-     endcase
+       fail($sformatf("period_ns %f out of range", period_ns));
+-    case (ready_name)
+-      "always":      ready_mode = READY_ALWAYS;
+-      "random":      ready_mode = READY_RANDOM;
+-      "toggle":      ready_mode = READY_TOGGLE;
+-      "after_valid": ready_mode = READY_AFTER;
+-      "long":        ready_mode = READY_LONG;
+-      default:       fail($sformatf("unknown +ready=%s", ready_name));
+-    endcase
++
++    // out_ready modes, each taken in turn over the whole case list
++    names = split_list(ready_list);
++    if (names.size() == 0)
++      fail("no +ready given");
++    foreach (names[i])
++      case (names[i])
++        "always":       ready_modes.push_back(READY_ALWAYS);
++        "random":       ready_modes.push_back(READY_RANDOM);
++        "toggle":       ready_modes.push_back(READY_TOGGLE);
++        "after_valid":  ready_modes.push_back(READY_AFTER);
++        "long":         ready_modes.push_back(READY_LONG);
++        "hold_replies": ready_modes.push_back(READY_HOLD);
++        default:        fail($sformatf("unknown +ready=%s", names[i]));
++      endcase
++    ready_mode = ready_modes[0];
++
      random_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
-@@ -742,6 +853,21 @@
+     if (random_state == 0)
+       random_state = 1;
+@@ -742,10 +884,22 @@
        end
      if (case_count == 0)
        fail("no +case given");
+-    if (test_name == "reset" && traffic_name == "")
 +
 +    // events that the run must show at least once
-+    list  = require_list;
-+    start = 0;
-+    for (int i = 0; i <= list.len(); i++)
-+      if (i == list.len() || list.getc(i) == ",") begin
-+        if (i > start)
-+          case (list.substr(start, i - 1))
-+            "offer": require_offer = 1'b1;
-+            "held":  require_held  = 1'b1;
-+            "reset": require_reset = 1'b1;
-+            default: fail($sformatf("unknown +require=%s", list.substr(start, i - 1)));
-+          endcase
-+        start = i + 1;
-+      end
-     if (test_name == "reset" && traffic_name == "")
++    names = split_list(require_list);
++    foreach (names[i])
++      case (names[i])
++        "offer": require_offer = 1'b1;
++        "held":  require_held  = 1'b1;
++        "reset": require_reset = 1'b1;
++        default: fail($sformatf("unknown +require=%s", names[i]));
++      endcase
++
++    traffic_names = split_list(traffic_list);
++    if (test_name == "reset" && traffic_names.size() == 0)
        fail("+test=reset needs +traffic=<case>");
      $display("test %s: %0d case(s) from %s, out_ready %s, seed %0d, input gaps up to %0d, period %0.3f ns",
-@@ -767,6 +893,15 @@
+-             test_name, case_count, case_list, ready_name, seed, extra_gap, period_ns);
++             test_name, case_count, case_list, ready_list, seed, extra_gap, period_ns);
+   endtask
+ 
+   // MAIN
+@@ -760,13 +914,25 @@
+     if (test_name == "reset") begin
+       reset_sequence();
+     end else begin
+-      for (int c = 0; c < case_count; c++) begin
+-        apply_reset(2 * RESET_EDGES, 0.3);
+-        start_case(case_names[c], 1'b0);
+-        run_case(stopped);
++      foreach (ready_modes[m]) begin
++        ready_mode = ready_modes[m];
++        for (int c = 0; c < case_count; c++) begin
++          apply_reset(2 * RESET_EDGES, 0.3);
++          start_case(case_names[c], 1'b0);
++          run_case(stopped);
++        end
        end
      end
  
