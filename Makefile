@@ -164,7 +164,8 @@ $(EQUIV_STAMP): $(SYNTH_DIR)/.stamp FORCE
 # CONTINUOUS INTEGRATION
 CI_DIR := $(BUILD)/signoff
 CI_CHECKS := lock,design,bench,mutants,coverage
-CI_STEPS := ci-signoff place-global ci-equivalence ci-early check-floorplan scan-sim reset-xcheck ci-grade-lock ci-grade-early
+CI_STEPS := ci-signoff place-global ci-equivalence ci-early check-floorplan scan-sim reset-xcheck ci-grade-lock ci-grade-early \
+    ci-flag ci-flag-lock
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(CI_DIR)/ci
@@ -183,6 +184,13 @@ ci-grade-early:
 	$(GRADE_MAKE) place-global
 	signoff run signoff/$(TOP)_85mhz.toml --early $(GRADE_PNR_DIR)/2_2_scan_stitch.def --out $(CI_DIR)/ci_85mhz_early
 
+# Revisions A1 and B1: the patched bench, its coverage and mutants on the patched RTL, and both locked limits.
+ci-flag: flag-source
+	signoff run signoff/$(TOP)_reva1.toml --only $(CI_CHECKS) --out $(CI_DIR)/ci_reva1
+
+ci-flag-lock: flag-source
+	signoff run signoff/$(TOP)_revb1.toml --only lock --out $(CI_DIR)/ci_revb1_lock
+
 # Every step runs, so that one landing shows all that fails.
 ci:
 	@passed=0; failed=0; \
@@ -195,9 +203,9 @@ ci:
 	[ $$failed -eq 0 ]
 
 # SIGN-OFF
-all: lint bench synth $(LAYOUT_FINAL) equivalence revb revb-equivalence grade grade-equivalence
+all: lint bench synth $(LAYOUT_FINAL) equivalence revb revb-equivalence grade grade-equivalence flag-bench flag
 
-# Both revisions and the 85 MHz grade are signed off, each followed by the project's own checks,
+# Both revisions, the 85 MHz grade and revisions A1 and B1 are signed off, each followed by the project's own checks,
 # and every step runs even when another fails.
 SIGNOFF_SCRIPTS := check-floorplan check-spares check-clock check-sram-slew check-sram-antenna scan-sim reset-xcheck
 SIGNOFF_OPTIONS ?=
@@ -213,4 +221,8 @@ signoff: all
 	$(MAKE) --no-print-directory revb-checks || status=1; \
 	signoff run signoff/$(TOP)_85mhz.toml --out $(CI_DIR)/$(TOP)_85mhz $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
+	signoff run signoff/$(TOP)_reva1.toml --out $(CI_DIR)/$(TOP)_reva1 $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) --no-print-directory reva1-checks || status=1; \
+	signoff run signoff/$(TOP)_revb1.toml --out $(CI_DIR)/$(TOP)_revb1 $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) --no-print-directory revb1-checks || status=1; \
 	exit $$status

@@ -23,11 +23,12 @@ scan-sim:
 RESET_EDGES     := 4
 READY_EDGES     := 4
 XCHECK_NETLIST  ?= $(SCAN_NETLIST)
+XCHECK_DESIGN   ?= design.json
 XCHECK_SELF_TEST ?= rtl/tile_engine.sv:flag_error
 XCHECK_FAULT    ?=
 
 reset-xcheck:
-	@python3 scripts/reset_xcheck.py --design design.json $(CHECK_MODELS) --simulator "$(CHECK_SIM_RUN)" \
+	@python3 scripts/reset_xcheck.py --design $(XCHECK_DESIGN) $(CHECK_MODELS) --simulator "$(CHECK_SIM_RUN)" \
 		--reset-edges $(RESET_EDGES) --ready-edges $(READY_EDGES) --after 50 --out $(CHECKS_DIR)/reset-xcheck \
 		$(if $(XCHECK_FAULT),--fault $(XCHECK_FAULT),--netlist "$(XCHECK_NETLIST)" --self-test $(XCHECK_SELF_TEST))
 

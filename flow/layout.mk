@@ -240,10 +240,12 @@ check-floorplan: $(PNR_DIR)/2_2_scan_stitch.stamp
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl \
 	    --pins pins/north_rev_a.txt --lef $(SC_LEF) $(SRAM_LEF)
 
-# The spare groups once more on the routed layout, after every later legalization.
+# The spare groups once more on the routed layout, after every later legalization. After a metal-only
+# change, SPARES_USED is its list of the spares it took and the tie loads it added.
+SPARES_USED ?=
 check-spares: $(PNR_DIR)/$(TOP).stamp
 	$(PYTHON) scripts/check_floorplan.py --def $(ROUTED_DEF) --settings flow/settings.tcl \
-	    --pins pins/north_rev_a.txt --lef $(SC_LEF) $(SRAM_LEF) --spares-only
+	    --pins pins/north_rev_a.txt --lef $(SC_LEF) $(SRAM_LEF) --spares-only $(if $(SPARES_USED),--used $(SPARES_USED))
 
 layout-picture: $(PNR_DIR)/3_1_place_detail.stamp
 	$(KLAYOUT_PYTHON) flow/draw_layout.py --def $(DETAILED_DEF) --lef $(SC_LEF) $(SRAM_LEF) --out $(LAYOUT_PICTURE)

@@ -305,7 +305,28 @@ def check_scan(design, settings, lefs, checks):
                   f"{len(design['nets'].get(enable, []))} loads on the port net, {len(direct)} of them flops")
 
 
-def check_spares(design, settings, sizes, lefs, checks):
+def read_used(path):
+    """Spares that a metal-only change took, and the tie loads it added, from the change's spare list."""
+    used, tie_loads = set(), set()
+    if path is None:
+        return used, tie_loads
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "tie" and len(fields) == 3:
+            tie_loads.add((fields[1], tuple(fields[2].rsplit("/", 1))))
+        elif len(fields) == 4:
+            used.add(fields[0])
+        else:
+            raise SystemExit(f"{path}: unread line '{line}'")
+    if not used:
+        raise SystemExit(f"{path}: no spare listed")
+    return used, tie_loads
+
+
+def check_spares(design, settings, sizes, lefs, checks, used_file=None):
+    used, tie_loads = read_used(used_file)
     units = design["units"]
     components = design["components"]
     prefix = settings["SPARE_PREFIX"]
@@ -328,6 +349,11 @@ def check_spares(design, settings, sizes, lefs, checks):
             registers.append((name, x / units + width / 2, y / units + height / 2))
 
     spare_cells = sum(len(cells) for cells in groups.values())
+    names = {name for cells in groups.values() for name, *_ in cells}
+    if used:
+        missing = sorted(used - names)
+        checks.expect("spares used", not missing,
+                      f"{len(used)} spares taken by the change" + (f"; not in the layout: {missing[:4]}" if missing else ""))
     share = 100.0 * spare_cells / max(function_cells, 1)
     limit = number(settings, "SPARE_SHARE")
     checks.expect("spare share", groups and share <= limit,
@@ -371,14 +397,20 @@ def check_spares(design, settings, sizes, lefs, checks):
         tie_net = f"{prefix}_{index}_tie_lo"
         members = {name for name, *_ in cells}
         for name, master, *_ in cells:
+            if name in used:
+                continue            # a taken spare is function logic now
             for pin, net in pins_of.get(name, []):
                 if pin in outputs[master]:
                     if not (name.endswith("_tie") and net == tie_net):
                         wrong.append(f"{name}/{pin} drives {net}")
                 elif net != tie_net:
                     wrong.append(f"{name}/{pin} on {net}")
-        loads = [instance for instance, pin in design["nets"].get(tie_net, [])]
-        strangers = [instance for instance in loads if instance not in members]
+        loads = [(instance, pin) for instance, pin in design["nets"].get(tie_net, [])]
+        strangers = [instance for instance, pin in loads
+                     if instance not in members and (tie_net, (instance, pin)) not in tie_loads]
+        missing_ties = [load for net, load in tie_loads if net == tie_net and tuple(load) not in loads]
+        if missing_ties:
+            wrong.append(f"{tie_net} misses the change's load {missing_ties[0]}")
         if strangers:
             wrong.append(f"{tie_net} reaches {strangers[:3]}")
     checks.expect("spare ties", not wrong, "gate inputs on their group's tie net, outputs open"
@@ -393,6 +425,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--no-scan", action="store_true", help="the chains are not stitched yet")
     parser.add_argument("--spares-only", action="store_true", help="only the spare cells, on any later layout")
+    parser.add_argument("--used", help="spare list of a metal-only change: the spares it took and the tie loads it added")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -400,7 +433,7 @@ def main():
     design = read_def(args.def_file)
     checks = Checks()
     if args.spares_only:
-        check_spares(design, settings, sizes, args.lef, checks)
+        check_spares(design, settings, sizes, args.lef, checks, args.used)
         print(f"spare check: {checks.failed} failed" if checks.failed else "spare check: all passed")
         sys.exit(1 if checks.failed else 0)
     core = check_outline(design, settings, sizes, checks)

@@ -13,6 +13,7 @@ from pathlib import Path
 EARLY = re.compile(r"RESET early in_ready (\S+) out_valid (\S+) flag_idle (\S+) flag_error (\S+)")
 SIGNAL = re.compile(r"RESET signal (\w+) unknown (\d+) first (\d+) ones (\d+) high_from (\d+)")
 DONE = re.compile(r"RESET DONE samples (\d+)")
+ASSERTION = re.compile(r"assertion failed", re.IGNORECASE)
 CONTROL = ("in_ready", "out_valid", "out_status", "out_last", "flag_idle", "flag_error")
 RISING = ("in_ready", "flag_idle")
 QUIET = ("out_valid", "flag_error")
@@ -79,10 +80,13 @@ def simulate(args, sources, folder, label):
     early = EARLY.search(text)
     done = DONE.search(text)
     signals = {found[0]: tuple(int(value) for value in found[1:]) for found in SIGNAL.findall(text)}
-    if status != 0 or not early or not done or sorted(signals) != sorted(CONTROL):
+    # An RTL assertion that fires ends the run with a failed status but lets it finish, so it is judged as a problem.
+    assertions = len(ASSERTION.findall(text))
+    if (status != 0 and not assertions) or not early or not done or sorted(signals) != sorted(CONTROL):
         tail = "\n".join(text.splitlines()[-15:])
         raise CheckError(f"simulation of {label} did not finish (exit {status}), see {log}\n{tail}")
-    return dict(zip(("in_ready", "out_valid", "flag_idle", "flag_error"), early.groups())), signals, seconds
+    early = dict(zip(("in_ready", "out_valid", "flag_idle", "flag_error"), early.groups()))
+    return early, signals, assertions, seconds
 
 
 def judge(args, early, signals):
@@ -102,8 +106,10 @@ def judge(args, early, signals):
 
 
 def run(args, sources, out, label):
-    early, signals, seconds = simulate(args, sources, out, label)
+    early, signals, assertions, seconds = simulate(args, sources, out, label)
     problems = judge(args, early, signals)
+    if assertions:
+        problems.append(f"assertions failed ({assertions} reports printed)")
     rise = "/".join(str(signals[name][3]) for name in RISING)
     for problem in problems:
         print(f"  {label}: {problem}")

@@ -44,6 +44,7 @@ def main():
     parser.add_argument("--period-ns", required=True)
     parser.add_argument("--logs", required=True)
     parser.add_argument("--timeout", type=int, default=120, help="seconds for one run")
+    parser.add_argument("--plusargs", default="", help="added to every run, such as +cases=DIR for a copy's case files")
     args = parser.parse_args()
 
     logs = Path(args.logs)
@@ -51,7 +52,7 @@ def main():
     failed = 0
     entries = runs(args.runs)
     for index, plusargs in enumerate(entries):
-        command = [args.binary, *plusargs.split(), f"+period_ns={args.period_ns}"]
+        command = [args.binary, *plusargs.split(), *args.plusargs.split(), f"+period_ns={args.period_ns}"]
         start = time.monotonic()
         try:
             result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
