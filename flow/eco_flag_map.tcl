@@ -289,6 +289,25 @@ proc cone_gates {net depth} {
     return $gates
 }
 set valid_net [[[find_cell {u_output_skid.out_valid$_DFFE_PP0P_}] findITerm Q] getNet]
+
+# Nets of the repeater chain from NET to PORT, the port's own net last
+proc chain_to_port {net port} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+            return [list $net]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
+            set rest [chain_to_port [output_net $inst] $port]
+            if {[llength $rest] > 0} {
+                return [concat [list $net] $rest]
+            }
+        }
+    }
+    return {}
+}
 set free_gate ""
 foreach gate [cone_gates $load_net 6] {
     if {![regexp {__nand2b_} [[$gate getMaster] getName]]} {
@@ -320,10 +339,19 @@ if {$word_net eq ""} {
 puts "report term: out_ready [$ready_net getName] at [$free_gate getName], out_valid [$valid_net getName],\
     word [$word_net getName], status [$status_net getName]"
 set ready_point [cell_center $free_gate]
-lappend touched_nets $ready_net $valid_net $word_net
+
+# Where out_valid has repeaters to its port (revision B), the first repeater's
+# net takes the inverter, since the flop's own net is at its slew limit.
+set valid_chain [chain_to_port $valid_net out_valid]
+if {[llength $valid_chain] == 0} {
+    error "out_valid's register does not reach its port through buffers"
+}
+set valid_tap [expr {[llength $valid_chain] > 2 ? [lindex $valid_chain 1] : $valid_net}]
+puts "out_valid taken from [$valid_tap getName]"
+lappend touched_nets $ready_net $valid_tap $word_net
 
 set valid_gate [take_spare inv_2 $ready_point]
-join_pin [$valid_gate findITerm A] $valid_net
+join_pin [$valid_gate findITerm A] $valid_tap
 set valid_n [new_net valid_n]
 join_pin [$valid_gate findITerm Y] $valid_n
 set status_gate [take_spare nand2_2 $ready_point]
