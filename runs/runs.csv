@@ -60,3 +60,9 @@ spares_grade_record,2026-12-26,92693d4,sign-off,0.190,0.0,0.042,892,,627861,4940
 signoff_release_14,2026-12-26,e45639f,sign-off,0.623,0.0,0.055,108,0,624660,49261,make signoff --release from a fresh clone: SIGNOFF PASS tile_engine 30 passed; 975 spare cells; DEF byte-equal to the record run; runs/signoff_release_14.rst
 signoff_release_14_revb,2026-12-26,e45639f,sign-off,0.321,0.0,0.055,,0,627423,49445,same run: SIGNOFF PASS tile_engine-revb 31 passed; eco_cells 276; runs/signoff_release_14.rst
 signoff_release_14_85mhz,2026-12-26,e45639f,sign-off,0.190,0.0,0.042,892,0,627861,49401,same run: SIGNOFF PASS tile_engine-85mhz 30 passed at 11.765 ns; 954 spare cells; power 146.20 mW; runs/signoff_release_14.rst
+eco_flag_b_load,2026-12-26,0286a0f,eco map (global route),-1.114,,0.056,,,627423,49445,revision B with the error flag change mapped from the output register's load net: flag_error's next state at -1.114 ns on estimates (out_ready through the load gates and 900 um); runs/eco_metal_fix.rst
+eco_flag_b_ready,2026-12-26,c08bed4,eco finish (extracted),0.163,0.0,0.059,,0,627423,49445,report term from out_ready's repeated net into one o21ai beside the skid buffer: flag path +1.309 ns on estimates and +1.552 ns extracted; 0 router and antenna violations; runs/eco_metal_fix.rst
+eco_flag_a1_full,2026-12-26,a3ebddd,sign-off,0.623,0.0,0.055,,0,624660,49261,whole sign-off of revision A1: 29 passed; design failed on 16 bench runs (at most 12) and record had no row; DRC 0 and LVS clean; frozen all 0; eco_cells 0; runs/eco_metal_fix.rst
+eco_flag_a1_record,2026-12-26,a3ebddd,sign-off,0.623,0.0,0.055,,,624660,49261,--record after the bench fold: 22 passed; 41 nets rerouted; runs/eco_metal_fix.rst
+eco_flag_b1_record_slew,2026-12-26,a3ebddd,sign-off,0.286,0.0,0.055,,,627423,49445,--record: electrical failed on out_valid's flop net (0.7725 ns against 0.75 at six pins) with the spare inverter on it; runs/eco_metal_fix.rst
+eco_flag_b1_record,2026-12-26,0c9aa3d,sign-off,0.283,0.0,0.055,,,627423,49445,--record with the inverter on out_valid's first port repeater net: 22 passed; 35 nets rerouted; runs/eco_metal_fix.rst

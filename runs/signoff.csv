@@ -28,6 +28,21 @@ tile_engine-85mhz,setup_slack_ns,0.190485
 tile_engine-85mhz,synth_cells,40570
 tile_engine-85mhz,timed_endpoints,98181
 tile_engine-85mhz,wire_length_um,2.87123e+06
+tile_engine-reva1,bench_mpixels_per_s,308.3
+tile_engine-reva1,cell_area_um2,624660
+tile_engine-reva1,core_area_um2,6.52009e+06
+tile_engine-reva1,die_area_um2,6.73222e+06
+tile_engine-reva1,eco_cells,0
+tile_engine-reva1,excepted_endpoints,6
+tile_engine-reva1,exceptions,7
+tile_engine-reva1,hold_slack_ns,0.054833
+tile_engine-reva1,max_delays_ns,12.5
+tile_engine-reva1,period_ns,12.5
+tile_engine-reva1,power_mw,140.053
+tile_engine-reva1,setup_slack_ns,0.623095
+tile_engine-reva1,synth_cells,40495
+tile_engine-reva1,timed_endpoints,98177
+tile_engine-reva1,wire_length_um,2.88823e+06
 tile_engine-revb,bench_mpixels_per_s,308.3
 tile_engine-revb,cell_area_um2,627423
 tile_engine-revb,core_area_um2,6.52009e+06
@@ -43,3 +58,18 @@ tile_engine-revb,setup_slack_ns,0.321446
 tile_engine-revb,synth_cells,40570
 tile_engine-revb,timed_endpoints,98177
 tile_engine-revb,wire_length_um,2.9936e+06
+tile_engine-revb1,bench_mpixels_per_s,308.3
+tile_engine-revb1,cell_area_um2,627423
+tile_engine-revb1,core_area_um2,6.52009e+06
+tile_engine-revb1,die_area_um2,6.73222e+06
+tile_engine-revb1,eco_cells,0
+tile_engine-revb1,excepted_endpoints,6
+tile_engine-revb1,exceptions,7
+tile_engine-revb1,hold_slack_ns,0.054971
+tile_engine-revb1,max_delays_ns,12.5
+tile_engine-revb1,period_ns,12.5
+tile_engine-revb1,power_mw,140.53
+tile_engine-revb1,setup_slack_ns,0.283467
+tile_engine-revb1,synth_cells,40495
+tile_engine-revb1,timed_endpoints,98177
+tile_engine-revb1,wire_length_um,2.99635e+06
