@@ -48,6 +48,24 @@ def read_def(path):
     return die, components, pins, blockages
 
 
+def read_routes(path, names):
+    """Centre lines of the routed wires of the named nets, as (x0, y0, x1, y1) in dbu."""
+    text = Path(path).read_text()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M).group(1)
+    lines = []
+    for block in section.split(";\n"):
+        match = re.match(r"\s*-\s+(\S+)", block)
+        if not match or match.group(1) not in names:
+            continue
+        for segment in re.split(r"\+\s+ROUTED|\bNEW\b", block)[1:]:
+            points = []
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment):
+                last = points[-1] if points else (0, 0)
+                points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+            lines += [(*a, *b) for a, b in zip(points, points[1:])]
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -55,6 +73,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--congestion", help="global route congestion report to overlay")
+    parser.add_argument("--change", nargs=2, metavar=("SPARES", "NETS"),
+                        help="a metal-only change's list of taken spares and of touched nets, to mark")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -71,6 +91,8 @@ def main():
     block_layer = layout.layer(103, 0, "soft blockage")
     label_layer = layout.layer(104, 0, "label")
     congestion_layer = layout.layer(105, 0, "congestion")
+    change_layer = layout.layer(106, 0, "spares taken by the change")
+    wire_layer = layout.layer(107, 0, "nets the change rerouted")
 
     top.shapes(outline).insert(kdb.Box(*die))
     for box in blockages:
@@ -97,15 +119,26 @@ def main():
             if match:
                 x0, y0, x1, y1 = (round(float(v) * 1000) for v in match.groups())
                 top.shapes(congestion_layer).insert(kdb.Box(x0, y0, x1, y1))
+    if args.change:
+        taken = {line.split()[0] for line in Path(args.change[0]).read_text().splitlines()
+                 if line.split() and line.split()[0] != "tie"}
+        for name, master, x, y, orient in components:
+            if name in taken:
+                top.shapes(change_layer).insert(kdb.Box(int(x) - 12000, int(y) - 12000, int(x) + 12000, int(y) + 12000))
+        nets = {line.split()[0] for line in Path(args.change[1]).read_text().splitlines() if line.strip()}
+        for x0, y0, x1, y1 in read_routes(args.def_file, nets):
+            top.shapes(wire_layer).insert(kdb.Box(min(x0, x1) - 2500, min(y0, y1) - 2500, max(x0, x1) + 2500, max(y0, y1) + 2500))
     # LEGEND
     # Rows under the die, each entry as wide as its label at the picture's text size
     legend_x, legend_y = die[0], die[1] - LEGEND_DROP
-    for _, group, _ in GROUPS:
-        if top.shapes(layers[group]).is_empty():
+    legend = [(layers[group], group) for _, group, _ in GROUPS] + \
+        [(change_layer, "spares taken by the change"), (wire_layer, "nets the change rerouted")]
+    for layer, group in legend:
+        if top.shapes(layer).is_empty():
             continue
         if legend_x + 60000 + len(group) * TEXT_WIDTH > die[2]:
             legend_x, legend_y = die[0], legend_y - LEGEND_DROP + 40000
-        top.shapes(layers[group]).insert(kdb.Box(legend_x, legend_y, legend_x + 40000, legend_y + 40000))
+        top.shapes(layer).insert(kdb.Box(legend_x, legend_y, legend_x + 40000, legend_y + 40000))
         top.shapes(label_layer).insert(kdb.Text(group, kdb.Trans(legend_x + 60000, legend_y)))
         legend_x += 60000 + len(group) * TEXT_WIDTH + 60000
     for x, y in pins:
@@ -120,7 +153,8 @@ def main():
     view.max_hier()
     colours = {name: colour for _, name, colour in GROUPS}
     colours.update({"outline": 0x000000, "macro": 0xbbbbbb, "pin": 0x000000, "soft blockage": 0xff0000,
-                    "label": 0x000000, "congestion": 0xff0000})
+                    "label": 0x000000, "congestion": 0xff0000, "spares taken by the change": 0x00b000,
+                    "nets the change rerouted": 0xff8000})
     view.clear_layers()
     for layer_index in layout.layer_indexes():
         info = layout.get_info(layer_index)
@@ -130,7 +164,7 @@ def main():
         props.fill_color = colours[info.name]
         props.frame_color = colours[info.name]
         props.dither_pattern = {"outline": 1, "soft blockage": 5, "macro": 0}.get(info.name, 0)
-        props.width = {"outline": 2, "macro": 2, "spare cells": 3}.get(info.name, 0)
+        props.width = {"outline": 2, "macro": 2, "spare cells": 3, "spares taken by the change": 3}.get(info.name, 0)
         view.insert_layer(view.end_layers(), props)
     bottom = legend_y - 40000
     view.zoom_box(kdb.DBox(die[0] / 1000 - 40, bottom / 1000, die[2] / 1000 + 40, die[3] / 1000 + 40))

@@ -138,10 +138,12 @@ revb1-checks: revb1 revb
 	exit $$status
 
 reva1-picture: reva1
-	$(REVA1_MAKE) routed-picture ROUTED_PICTURE=doc/layout_routed_reva1.png PICTURE_OPTIONS=
+	$(REVA1_MAKE) routed-picture ROUTED_PICTURE=doc/layout_routed_reva1.png \
+	    PICTURE_OPTIONS="--change $(FLAG_A_DIR)/eco_flag_spares.txt $(FLAG_A_DIR)/eco_flag_nets.txt"
 
 revb1-picture: revb1
-	$(REVB1_MAKE) routed-picture ROUTED_PICTURE=doc/layout_routed_revb1.png PICTURE_OPTIONS=
+	$(REVB1_MAKE) routed-picture ROUTED_PICTURE=doc/layout_routed_revb1.png \
+	    PICTURE_OPTIONS="--change $(FLAG_B_DIR)/eco_flag_spares.txt $(FLAG_B_DIR)/eco_flag_nets.txt"
 
 # Both changed revisions with their views and proofs
 flag: reva1-equivalence revb1-equivalence
