@@ -197,6 +197,28 @@ report reads like one of revision A or B. The band memory controller therefore
 cannot tell from the block which behaviour it has. The top level's
 configuration must tell it, with the revision that the top level instantiates.
 
+Revisions A1 and B1 are built by ``make reva1`` and ``make revb1`` into
+``build/pnr_reva1`` and ``build/pnr_revb1``, and their views into
+``build/handoff_reva1`` and ``build/handoff_revb1``, with the same set of
+views as their bases (GDS, LEF abstract, the nine Liberty views, netlist,
+parasitics at three corners, constraints and pin order). A1 reads revision
+A's constraints and B1 revision B's. The ECO scripts come with them
+(``flow/eco_flag.mk``, ``eco_flag_map.tcl``, ``eco_flag_route.tcl``,
+``eco_flag_wires.tcl``, ``eco_flag_report.tcl``).
+
+For the top level, A1 and B1 are drop-in replacements for A and B:
+
+- The LEF abstract, the pins, the outline, the ports and the clock tree are
+  those of the base, and sign-off's frozen check holds them.
+- Only metal layers change in the GDS: li1, mcon, met1 to met4 and via to
+  via3, in the top cell's wires and contacts. li1 and mcon change only in
+  the contact pads on the pins of the 14 spare cells that the change wires.
+  No cell, fill or tap moves (``make reva1-checks`` and ``make
+  revb1-checks`` compare the GDS layer by layer).
+- The timing views follow the changed wires. The worst paths are the
+  base's, and B1's ``out_ready`` path into the output register is 38 ps
+  slower, inside the same budgets.
+
 With revision A1 or B1 the controller should work as follows:
 
 - It checks bit 12 of every reply it takes. The flag may have risen and
