@@ -265,7 +265,7 @@ commit that carries it.
        west-edge pin, so the wire to it may add more. The path from the flag
        flop to bit 12 of the output register spans the same distance, but
        has a whole cycle.
-     - Serious, open
+     - Serious, closed
      - Before the text is accepted, time both paths on the routed revision A
        and B layouts with the spare groups that the change would use. If
        revision B does not meet, report at the edge at which the band
@@ -487,7 +487,7 @@ commit that carries it.
        implementation, and a bench that only masks bit 12 would miss a
        clear at the transfer, which loses the settings made while a reply is
        held.
-     - Minor, open
+     - Minor, closed
      - The interface should list what a bench checks: bit 12 against the
        flag before each first offer, falls only at a first offer or reset,
        the interval rule of E6 per case, one reply per case sent alone and
@@ -503,10 +503,13 @@ commit that carries it.
        case. The clear at the transfer fails 6 runs and the clear at every
        held edge fails 2, the error_report run at drop_held and the
        held_reply run, with the RTL's assertions removed so that only the
-       bench judges. The mutant with bit 12 taken after the edge was not
-       run.
-     - Open only for the mutant with bit 12 taken after the edge. The rest
-       is in ef22cdc, 0f1493a and 400f166. The bench checks the ports as the interface specification lists
+       bench judges. After the runs were folded into the 12 that sign-off
+       takes (bd6acf1), 12 of 12 pass on the patched RTL and 3 fail on the
+       released RTL; the clear at the transfer fails 3 runs, the clear at
+       every held edge 2 (reset, and error_report at drop_held), and bit 12
+       taken after the edge 3.
+     - Closed. The mutant with bit 12 taken after the edge was run after
+       the fold and is caught. The rest is in ef22cdc, 0f1493a and 400f166. The bench checks the ports as the interface specification lists
        them, and the interval rule per pair of replies and at the end. The
        cases drop_held (the drop with the reply held, where status2 is the
        drop with a group open), long_chunk (the third case set at two
