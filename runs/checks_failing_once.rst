@@ -3,8 +3,9 @@ Project checks seen failing on bad inputs
 
 Each of the project's own checks was run once on a bad input, made from the
 final layout of commit 5e7ca68, to show that it fails. The bad inputs lie
-under ``build/checks/bad`` and are not committed. The spare cell rows use the
-layouts named in them.
+under ``build/checks/bad`` and are not committed. The spare cell rows and the
+rows of release 1.5's change (spares after a change, GDS layer compare, reset
+check assertions) use the layouts named in them.
 
 ==========================  =================================================  ==================================================
 Check                       Bad input                                          Result
@@ -42,6 +43,16 @@ Spare cells, reach and      release 1.3's 85 MHz grade after detailed          `
 share                       placement, which has no spare cells                ``FAIL spare reach: 0 groups, 13543 registers``
 Spare cells, ties           revision A's routed DEF of release 1.4's flow      ``FAIL spare ties: ... ['spare_5_nand2_2_0/Y drives
                             with spare_5_nand2_2_0/Y added to net42000         net42000']``
+Spare cells after a change  revision A1's DEF without the change's list, and   ``FAIL spare ties: ... ['spare_0_mux2_2_0/A0 on
+                            with the list less its tie line                    _0614_', ...]``, and ``FAIL spare ties: ...
+                                                                               ["spare_5_tie_lo reaches ['_3862_']"]``
+GDS layer compare           revision B's GDS of release 1.4 against revision   ``layer compare: FAIL instances of
+                            A's (cells moved and added)                        sky130_fd_sc_hd__buf_2 differ, with base
+                                                                               layers; ...``
+Reset check, RTL            the fault copy of revision A1's patched RTL,       before: ``ERROR simulation of fault did not
+assertions                  whose own assertions fire once ``flag_error``      finish (exit 1)``; after: the fault is
+                            loses its reset                                    ``caught`` with ``assertions failed (46 reports
+                                                                               printed)`` among its problems
 ==========================  =================================================  ==================================================
 
 Each run exits with status 1 (2 for the scan check's fault copies and the
