@@ -168,6 +168,10 @@ slack +3.506 ns on A1 and +1.544 ns on B1 through its driver. On B1 the
 ``out_valid`` tap lengthens the first port repeater's net from 533 to
 702 um.
 
+No hold repair was needed: the least hold slack through any of the change's
+drivers is +0.294 ns on A1 and +0.449 ns on B1 on the flow's extraction, so
+the groups' delay cells stay unused.
+
 Routing and antennas
 --------------------
 
