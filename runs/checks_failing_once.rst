@@ -30,9 +30,9 @@ ECO clock tree guard        the ECO script with one trunk inverter moved by    `
 Finish stage slack guard    the routed database timed with an 11.0 ns period   ``worst setup -0.118746337890625 ns``, stage fails
 Wide-bus budgets            revision B SDCs at 6.4 ns, and revision A's at     ``FAIL func: input delay of in_data[25] is 6.4 ns,
                             5.0 ns, held to 6.5 ns                             under 6.5 ns``, 159 problems each
-SRAM antenna gate area      the run-time LEF with 0.7 um2 on every input, and   ``FAIL ... gate area above the netlist's on 59
-                            the kit's LEF, which has none                      inputs``, and ``FAIL ... no ANTENNAGATEAREA on 59
-                                                                               inputs``
+SRAM antenna gate area      the run-time LEF with 0.7 um2 on each input, and   ``FAIL``, gate area above the netlist's on 59
+                            the kit's LEF, which has none                      inputs, and ``FAIL``, no ANTENNAGATEAREA on 59
+                                                                               inputs
 Power breakdown             sign-off's per-instance table cut at 5 MB, and an  ``instances_cut.tsv:54138: 5 fields``, and
                             activity file with one garbled line                ``activity_bad.tcl:219874: unread line``
 Stage power                 a netlist without one antenna diode, a netlist     ``53983 cells in the layout, 53982 in the
@@ -43,16 +43,14 @@ Spare cells, reach and      release 1.3's 85 MHz grade after detailed          `
 share                       placement, which has no spare cells                ``FAIL spare reach: 0 groups, 13543 registers``
 Spare cells, ties           revision A's routed DEF of release 1.4's flow      ``FAIL spare ties: ... ['spare_5_nand2_2_0/Y drives
                             with spare_5_nand2_2_0/Y added to net42000         net42000']``
-Spare cells after a change  revision A1's DEF without the change's list, and   ``FAIL spare ties: ... ['spare_0_mux2_2_0/A0 on
-                            with the list less its tie line                    _0614_', ...]``, and ``FAIL spare ties: ...
-                                                                               ["spare_5_tie_lo reaches ['_3862_']"]``
-GDS layer compare           revision B's GDS of release 1.4 against revision   ``layer compare: FAIL instances of
-                            A's (cells moved and added)                        sky130_fd_sc_hd__buf_2 differ, with base
-                                                                               layers; ...``
-Reset check, RTL            the fault copy of revision A1's patched RTL,       before: ``ERROR simulation of fault did not
-assertions                  whose own assertions fire once ``flag_error``      finish (exit 1)``; after: the fault is
-                            loses its reset                                    ``caught`` with ``assertions failed (46 reports
-                                                                               printed)`` among its problems
+Spare cells after a change  revision A1's DEF without the change's list, and   ``FAIL spare ties`` on the taken spares' pins
+                            with the list less its tie line                    (``spare_0_mux2_2_0/A0 on _0614_``), and on the
+                                                                               new tie load (``spare_5_tie_lo reaches``)
+GDS layer compare           revision B's GDS of release 1.4 against revision   ``layer compare: FAIL`` on the moved and added
+                            A's (cells moved and added)                        cells (``instances of ... buf_2 differ``)
+Reset check, RTL            the fault copy of revision A1's patched RTL,       before the change an ``ERROR`` (the simulation
+assertions                  whose own assertions fire once ``flag_error``      did not finish), after it the fault is caught,
+                            loses its reset                                    with 46 assertion reports among its problems
 ==========================  =================================================  ==================================================
 
 Each run exits with status 1 (2 for the scan check's fault copies and the

@@ -66,3 +66,7 @@ eco_flag_a1_full,2026-12-26,a3ebddd,sign-off,0.623,0.0,0.055,,0,624660,49261,who
 eco_flag_a1_record,2026-12-26,a3ebddd,sign-off,0.623,0.0,0.055,,,624660,49261,--record after the bench fold: 22 passed; 41 nets rerouted; runs/eco_metal_fix.rst
 eco_flag_b1_record_slew,2026-12-26,a3ebddd,sign-off,0.286,0.0,0.055,,,627423,49445,--record: electrical failed on out_valid's flop net (0.7725 ns against 0.75 at six pins) with the spare inverter on it; runs/eco_metal_fix.rst
 eco_flag_b1_record,2026-12-26,0c9aa3d,sign-off,0.283,0.0,0.055,,,627423,49445,--record with the inverter on out_valid's first port repeater net: 22 passed; 35 nets rerouted; runs/eco_metal_fix.rst
+signoff_release_15_reva1,2026-12-27,1e8e9ed,sign-off,0.623,0.0,0.055,,0,624660,49261,release 1.5 run on a fresh clone (make all then each sign-off --release): SIGNOFF PASS tile_engine-reva1 31 passed; DEF byte-equal to the record run; runs/signoff_release_15.rst
+signoff_release_15_revb1,2026-12-27,1e8e9ed,sign-off,0.283,0.0,0.055,,0,627423,49445,same run: SIGNOFF PASS tile_engine-revb1 31 passed; eco_cells 0; runs/signoff_release_15.rst
+signoff_release_15_reva,2026-12-27,1e8e9ed,sign-off,0.623,0.0,0.055,,0,624660,49261,same run: SIGNOFF PASS tile_engine 30 passed; DEF byte-equal to release 1.4; runs/signoff_release_15.rst
+signoff_release_15_revb,2026-12-27,1e8e9ed,sign-off,0.321,0.0,0.055,,0,627423,49445,same run: SIGNOFF PASS tile_engine-revb 31 passed; eco_cells 276; runs/signoff_release_15.rst
