@@ -70,3 +70,4 @@ signoff_release_15_reva1,2026-12-27,1e8e9ed,sign-off,0.623,0.0,0.055,,0,624660,4
 signoff_release_15_revb1,2026-12-27,1e8e9ed,sign-off,0.283,0.0,0.055,,0,627423,49445,same run: SIGNOFF PASS tile_engine-revb1 31 passed; eco_cells 0; runs/signoff_release_15.rst
 signoff_release_15_reva,2026-12-27,1e8e9ed,sign-off,0.623,0.0,0.055,,0,624660,49261,same run: SIGNOFF PASS tile_engine 30 passed; DEF byte-equal to release 1.4; runs/signoff_release_15.rst
 signoff_release_15_revb,2026-12-27,1e8e9ed,sign-off,0.321,0.0,0.055,,0,627423,49445,same run: SIGNOFF PASS tile_engine-revb 31 passed; eco_cells 276; runs/signoff_release_15.rst
+signoff_release_15_85mhz,2026-12-27,1e8e9ed,sign-off,0.190,0.0,0.042,892,0,627861,49401,same run (its sign-off started again on the same clone after the first start was ended with the session): SIGNOFF PASS tile_engine-85mhz 30 passed at 11.765 ns; DEF byte-equal to release 1.4; power 146.20 mW; runs/signoff_release_15.rst

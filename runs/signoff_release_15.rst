@@ -15,25 +15,29 @@ locked files so that the lock check compares them, ran ``make all`` and then,
 for each configuration in turn, the whole sign-off with the release bars
 (``signoff run signoff/NAME.toml --release``) followed by the project's own
 checks, as ``make signoff SIGNOFF_OPTIONS=--release`` runs them but with
-revisions A1 and B1 first. One sign-off ran at a time.
+revisions A1 and B1 first. One sign-off ran at a time. The grade's sign-off,
+the last, was ended with the machine's session before it finished; it was
+started again on the same clone and build folder, with nothing rebuilt or
+changed, and ran to its end with its own checks after it.
 
 ``make all`` took 820 s, with no make error. Its five DEFs came out byte for
 byte as those of the record runs (MD5 0004dfd8... for A, 2ce7a0c8... for B,
 7ef928c6... for the grade, as in release 1.4, and 232d206c... for A1 and
-5877b26d... for B1). The sign-offs of A1, B1, A and B printed::
+5877b26d... for B1). The five sign-offs printed::
 
   SIGNOFF PASS tile_engine-reva1: 31 passed; not applicable: rebuilt, levels, faults
   SIGNOFF PASS tile_engine-revb1: 31 passed; not applicable: rebuilt, levels, faults
   SIGNOFF PASS tile_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
   SIGNOFF PASS tile_engine-revb: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS tile_engine-85mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 ==================  ==========  ==========  ==========  ==========  ==========
 Run                 A1          B1          A           B           85 MHz
                                                                     grade
 ==================  ==========  ==========  ==========  ==========  ==========
-Sign-off            3,120 s     3,094 s     3,360 s     3,180 s     running
-DRC within it       3,062 s     3,041 s     3,309 s     3,131 s
-Own checks          pass        pass        pass        pass
+Sign-off            3,120 s     3,094 s     3,360 s     3,180 s     2,950 s
+DRC within it       3,062 s     3,041 s     3,309 s     3,131 s     2,903 s
+Own checks          pass        pass        pass        pass        pass
 ==================  ==========  ==========  ==========  ==========  ==========
 
 runs/signoff_release_15_excerpt.txt holds every check line and the project's
@@ -41,22 +45,22 @@ checks. The lock check passed 3 of 3 items on each configuration, each with
 its own locked limits, and the record check found every main figure within
 2% of runs/signoff.csv on each.
 
-==================================  ============  ============  ============  ============
-Figure (sign-off's, or own check)   A1            B1            A             B
-==================================  ============  ============  ============  ============
-Setup slack at ss, every mode       +0.623 ns     +0.283 ns     +0.623 ns     +0.321 ns
-Hold slack at ff                    +0.055 ns     +0.055 ns     +0.055 ns     +0.055 ns
-Power at the workload's activity    140.05 mW     140.53 mW     140.05 mW     140.53 mW
-Cells added, removed, resized,      0             0             n/a           184 added, 92
-moved (sign-off's frozen figures)                                             moved
-Nets rerouted (frozen)              41            35            n/a           n/a
-Wire length                         2,888,231 um  2,996,350 um  2,885,637 um  2,993,596 um
-Port skew                           0.191 ns      0.191 ns      0.192 ns      0.191 ns
-IR drop, worst rail                 0.072%        0.072%        0.072%        0.072%
-Coverage, lines and branches        100%, 100%    100%, 100%    99.5%, 99.1%  99.5%, 99.1%
-Mutants, all and control            28/30, 18/20  28/30, 18/20  28/30, 18/20  28/30, 18/20
-DRC markers, LVS                    0, clean      0, clean      0, clean      0, clean
-==================================  ============  ============  ============  ============
+=================================  ============  ============  ============  =============  ============
+Figure (sign-off's, or own check)  A1            B1            A             B              85 MHz grade
+=================================  ============  ============  ============  =============  ============
+Setup slack at ss, every mode      +0.623 ns     +0.283 ns     +0.623 ns     +0.321 ns      +0.190 ns
+Hold slack at ff                   +0.055 ns     +0.055 ns     +0.055 ns     +0.055 ns      +0.042 ns
+Power at the workload's activity   140.05 mW     140.53 mW     140.05 mW     140.53 mW      146.20 mW
+Cells added, removed, resized,     0             0             n/a           184 added, 92  n/a
+moved (sign-off's frozen figures)                                            moved
+Nets rerouted (frozen)             41            35            n/a           n/a            n/a
+Wire length                        2,888,231 um  2,996,350 um  2,885,637 um  2,993,596 um   2,871,232 um
+Port skew                          0.191 ns      0.191 ns      0.192 ns      0.191 ns       0.208 ns
+IR drop, worst rail                0.072%        0.072%        0.072%        0.072%         0.074%
+Coverage, lines and branches       100%, 100%    100%, 100%    99.5%, 99.1%  99.5%, 99.1%   99.5%, 99.1%
+Mutants, all and control           28/30, 18/20  28/30, 18/20  28/30, 18/20  28/30, 18/20   28/30, 18/20
+DRC markers, LVS                   0, clean      0, clean      0, clean      0, clean       0, clean
+=================================  ============  ============  ============  =============  ============
 
 A1's and B1's coverage and mutants are those of the patched RTL under the
 patched bench. Their frozen check found no change to the base layers, clock
@@ -66,9 +70,12 @@ change's list of taken spares (14 taken, 975 in 73 groups, 2.02%, farthest
 register 203.7 um), clock, SRAM input slew, scan shift through all 8 chains,
 the four-state reset check on the patched RTL and the changed netlist, and
 the GDS layer compare against the base (only li1, mcon, met1 to met4 and
-via to via3 differ). On revision A the floorplan, spare, clock, SRAM input
-slew, SRAM antenna gate area, scan shift and reset checks passed, as in
-release 1.4.
+via to via3 differ). On revision A and on the grade the floorplan, spare,
+clock, SRAM input slew, SRAM antenna gate area, scan shift and reset checks
+passed, as in release 1.4, and revision B's checks passed on revision B. The
+grade's spare check found 954 spares in 70 groups, 1.97% of its function
+cells, farthest register 206.6 um, as in release 1.4. Its power, 146.20 mW,
+is at 85 MHz.
 
 ``make ci`` (``.ci/run`` with an empty home folder) passed 11 of 11 steps on a
 fresh clone of 8f3658c in 707 s, with the patched bench, its coverage and
@@ -77,11 +84,8 @@ mutants and both lock checks of A1 and B1 among them.
 Open
 ----
 
-- The 85 MHz grade's sign-off at 1e8e9ed was still running when this record
-  was written, so release 1.5 has four of its five verdicts from this run.
-  The grade's layout is byte for byte that of release 1.4 (MD5 7ef928c6...),
-  which signed off with ``SIGNOFF PASS tile_engine-85mhz: 30 passed`` at
-  e45639f (runs/signoff_release_14.rst), and none of its inputs changed.
+- The grade's hold slack at ff, +0.042 ns, is 12 ps over its bar, as in
+  release 1.4 (runs/spare_cells.rst).
 - The four surviving mutants stand on the patched RTL as on the released RTL
   (runs/eco_metal_fix.rst).
 - Sign-off's rtl check rests 16 of its 41,267 compare points on random runs,
