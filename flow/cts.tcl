@@ -570,9 +570,9 @@ detailed_placement
 # The trees below the taps differ in depth and span, so the taps that come out
 # early get clock buffers in front of them until every tap's latest sink is
 # within a step of the latest of all, as first measured. A count is rounded
-# down, so that no tap ends later than the latest one. Placement estimates read
-# the latest roots late against the routed design, and chains of delay buffers
-# early, so the target is trimmed by a measured amount.
+# down, so that no tap ends later than the latest one. The target is taken
+# CLOCK_TARGET_TRIM below the latest root; the settings say what the routed
+# layouts measured of it.
 set roots [concat [lmap tap [dict keys $taps] {[block] findInst ${CLOCK_PREFIX}_tap_$tap}] $gates]
 set delay_cells {}
 unset_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]

@@ -134,7 +134,15 @@ set CTS_BUFFERS        {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky1
 set TRUNK_RULE_LAYERS  met3:met4
 set DELAY_BUFFER       sky130_fd_sc_hd__clkbuf_2
 set DELAY_STEP         0.20        ;# ns a delay buffer adds in front of a tap, at ss
-set CLOCK_TARGET_TRIM  0.10        ;# ns taken off the balance target: the latest root read 0.16 ns late on estimates
+# Balance trim, in ns taken off the tree step's balance target. Release 1.2 set 0.10 ns after one
+# attempt in which the latest root read 0.16 ns late on estimates. Both final layouts measured since
+# (release 1.2's revision A and the 85 MHz grade, runs/speed_grade_85mhz.rst, section Clock tree
+# balance, measured again) read the opposite: the estimates put every root, the latest among them,
+# 0.03 to 0.05 ns early on average against the routed design. So the trim corrects nothing; it is a
+# skew allowance of up to 0.1 ns kept for fewer delay cells, with insertion and skew within bounds.
+# The base layers are fixed since release 1.4, so it stays; a new base-layer revision should take a
+# trim of 0 or one measured on its own layout (make clock-roots).
+set CLOCK_TARGET_TRIM  0.10
 
 # TIMING REPAIR
 # Hold is repaired lightly on estimates and global routes, which read it up to 0.1 ns above sign-off's
