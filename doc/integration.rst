@@ -15,8 +15,10 @@ What the top level provides
   edge. The block's insertion delay from the
   pin is at most 3.5 ns at the slow corner and its skew at most 0.6 ns, which
   the neighbour's budgets assume (the specification, section Clock tree).
-  Since release 1.2 the block holds the insertion at 3.40 ns, and as built
-  it is 3.346 ns with a skew of 0.388 ns. The views carry the clock latency
+  Since release 1.2 the block holds the insertion at 3.40 ns. As built in
+  release 1.5 it is 3.275 ns with a skew of 0.449 ns on revision A and
+  3.322 ns with 0.404 ns on the 85 MHz grade (the project's clock check,
+  runs/signoff_release_15.rst). The views carry the clock latency
   to every register and SRAM clock pin, so the top level balances against
   them rather than against these figures.
 - ``rst_n``, asynchronous and active low, held low for at least four rising
@@ -272,3 +274,49 @@ design states, 12.5 ns, since the RTL and netlist are revision A's and their
 function does not depend on the period. The throughput goal scales the
 bench's figure by 85/80. Its figures and the way it was closed are in
 runs/speed_grade_85mhz.rst.
+
+Known limits
+------------
+
+What the top level and a next revision should know, each with the record
+that holds its measurement:
+
+- Every path that touches an SRAM is timed on the kit's typical-only SRAM
+  view, so its slack at ss and ff is an estimate.
+- Sign-off's rtl check passes, but 16 of its 41,267 compare points (41,270
+  on the grade) rest on 64 random runs of 20,000 cycles, not on a proof: the
+  next states of ``u_rotator.release_lane[2]``, ``u_rotator.s0_lane[2]``,
+  ``u_token_queue.entry[0..11][76]``, ``u_token_queue.head_data[76]`` and
+  ``u_token_queue.input_data[76]``. The project's own equivalence check
+  covers them only through what they drive: with ``scan_en`` and
+  ``test_mode`` held at 0 and registers not paired one to one, the checker
+  accepted a certificate that the placed netlist's 94 outputs and 472 SRAM
+  inputs equal the RTL's for every input sequence, with the RTL started in a
+  state that matches the netlist's.
+- Revision B's routed netlist is proved equal to revision A's placed netlist
+  register by register, and that netlist to the RTL. Three attempts to
+  prove the routed netlist against the RTL directly ended without an answer
+  because of the clock gate copies; sign-off's equiv check compares it with
+  the RTL directly and passes (runs/eco_revb.rst).
+- Four mutants survive on the released and the patched RTL: a stray bank
+  write during reset that is always overwritten, two terms of ``busy`` that
+  others already hold, and one cycle of order-queue latency. The
+  specification defines no output that shows them (runs/eco_metal_fix.rst).
+- The scan chains are ordered along the die, not by clock branch. Most hold
+  buffers sit on scan links out of clock-gated registers, which the repair
+  pads with about ten ``clkbuf_1`` each at ff (runs/spare_cells.rst).
+- The lanes' context seen flags (4.5 mW), the rotator's block buffers and the
+  parser's base and stride registers are not clock-gated
+  (runs/power_recovery.rst).
+- The clock tree step takes 0.10 ns off its balance target. On both final
+  layouts measured, the placement estimates read every root 0.03 to 0.05 ns
+  early on average, so the trim is a skew allowance kept for fewer delay
+  cells, not a correction; a next base-layer revision should take a trim of
+  0 or one measured on its own layout with ``make clock-roots``
+  (runs/speed_grade_85mhz.rst).
+- The 85 MHz grade's hold slack at ff, +0.042 ns, is 12 ps over the project's
+  +0.03 ns bar. Its global routes exceed the adjusted capacity on 892 gcell
+  edges, three quarters of them in the 120 um gap between banks B0 and B1,
+  which every north-south net between the rotator channel and the north band
+  must cross; the routed grade uses 171 of 262 met2 and 93 of about 126 met4
+  tracks there and DRC is clean (runs/spare_cells.rst).
