@@ -77,6 +77,31 @@ grade's spare check found 954 spares in 70 groups, 1.97% of its function
 cells, farthest register 206.6 um, as in release 1.4. Its power, 146.20 mW,
 is at 85 MHz.
 
+Further figures of the same run, read from each sign-off's report
+(``build/signoff/NAME/report.json``) and from the logs of the project's
+checks that ran after it:
+
+=================================  ============  ============  ============  =============  ============
+Figure (sign-off's, or own check)  A1            B1            A             B              85 MHz grade
+=================================  ============  ============  ============  =============  ============
+Clock insertion at ss (own check)  3.275 ns      3.275 ns      3.275 ns      3.275 ns       3.322 ns
+Clock skew at ss (own check)       0.448 ns      0.435 ns      0.449 ns      0.436 ns       0.404 ns
+Clock pin slew at tt               114.9 ps      114.9 ps      114.9 ps      114.9 ps       113.5 ps
+SRAM input slew at ss (own check)  0.172 ns      0.172 ns      0.172 ns      0.172 ns       0.164 ns
+Throughput (bench)                 308.3         308.3         308.3         308.3          327.6 at 85
+                                   Mpixel/s      Mpixel/s      Mpixel/s      Mpixel/s       MHz
+Die area                           6,732,217     6,732,217     6,732,217     6,732,217      6,732,217
+                                   um2           um2           um2           um2            um2
+Placed cells (spares, diodes in)   49,261        49,445        49,261        49,445         49,401
+Cell area, spares included         624,660 um2   627,423 um2   624,660 um2   627,423 um2    627,861 um2
+=================================  ============  ============  ============  =============  ============
+
+The own check's clock figures are those of func at ss (shift and capture
+read the same). Revision A's DEF of this run holds 48,243 standard cells
+besides 55,591 taps, the fill and decap cells, 43 diodes, 975 spare cells and
+8 SRAMs (counted from its COMPONENTS section); with the diodes and spares
+that is sign-off's 49,261 placed cells.
+
 ``make ci`` (``.ci/run`` with an empty home folder) passed 11 of 11 steps on a
 fresh clone of 8f3658c in 707 s, with the patched bench, its coverage and
 mutants and both lock checks of A1 and B1 among them.
