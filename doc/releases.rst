@@ -66,7 +66,8 @@ Revision A over the releases
 ----------------------------
 
 Cells are revision A's standard cells without taps, fill, decaps, diodes and
-spare cells. Area (cell area, spare cells included from release 1.4), power
+spare cells (for 1.4 and 1.5 counted on release 1.5's DEF of revision A,
+byte-equal to release 1.4's, in runs/signoff_release_15.rst). Area (cell area, spare cells included from release 1.4), power
 on the workload's activity, setup at ss and hold at ff are sign-off's
 figures for revision A, from the run records named in the table above; those
 of 1.1, 1.2 and 1.4 are also in their record runs (runs/area_recovery.rst,
@@ -96,7 +97,7 @@ edge. Both were signed off with ``--release`` on the layouts of 8712f4e:
 slew 0.144 ns (own checks). Sign-off held revision B's buses to the locked
 5.0 ns entry, not to its own 6.5 ns budgets, until release 1.1.1
 (runs/revb_port_budgets.rst).
-``make ci`` passed 7 of 7 steps on clean clones of 8712f4e and 77746fb.
+``make ci`` passed 7 of 7 steps on a clean clone of 8712f4e.
 Record: runs/signoff_release.rst.
 
 Release 1.0.1 (8561653)
@@ -107,7 +108,7 @@ It adds the shift and capture timing views, has sign-off read the kit's SRAM
 timing view as shipped, and derives and checks the SRAM antenna gate area.
 One ``make signoff SIGNOFF_OPTIONS=--release`` on a fresh clone took 6,910 s
 (115 minutes on 15 cores) and passed both revisions. Revision B: setup
-+0.627 ns, hold +0.052 ns, 163.7 mW. ``make ci`` passed on a fresh clone of 0975c78.
++0.627 ns, hold +0.052 ns, 163.7 mW.
 Record: runs/signoff_release_101.rst.
 
 Release 1.1 (61e2bbf)
@@ -181,7 +182,7 @@ grade does not carry the change.
 
 All five configurations printed SIGNOFF PASS with ``--release`` at 1e8e9ed:
 ``make all`` took 820 s and the five sign-offs 2,950 to 3,360 s each, one at
-a time, about 4.6 hours with the project's checks. The grade's sign-off was
+a time, 16,524 s (4.6 hours) in all without the project's checks. The grade's sign-off was
 started again on the same clone after its first start ended with the
 machine's session. ``make ci`` passed 11 of 11 on a fresh clone of 8f3658c
 in 707 s. DEF MD5: A 0004dfd8..., B 2ce7a0c8..., grade 7ef928c6..., A1
