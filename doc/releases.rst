@@ -57,7 +57,7 @@ documents only, unless a later release says otherwise.
        metal alone on 14 spares
      - runs/signoff_release_15.rst
    * - 1.5.1
-     - see below
+     - this
      - Documents and one comment: a short README, this history, the balance
        trim stated as measured
      - release 1.5's run stands
@@ -191,10 +191,12 @@ in 707 s. DEF MD5: A 0004dfd8..., B 2ce7a0c8..., grade 7ef928c6..., A1
 Release 1.5.1
 -------------
 
-A short README for the hand-off, this release history, and the clock tree's
-balance trim stated as measured in the comments of the layout settings and
-the clock tree script; the setting itself is unchanged. No layout, bench or
-sign-off input changes, so release 1.5's sign-off figures stand. A fresh
-clone with an empty build folder ran ``make all`` and rebuilt the five DEFs
-byte for byte as release 1.5's; ``make ci`` on a fresh clone is recorded
-in the run table (``runs/runs.csv``, rows ``release_151_*``).
+A short README for the hand-off, this release history, a Known limits
+section in the integration notes, and the clock tree's balance trim stated
+as measured in the comments of the layout settings and the clock tree
+script; the setting itself is unchanged. Against release 1.5 it changes
+documents, records, the layout pictures and their drawing script, and those
+two comments. No other layout, bench or sign-off input changes, so release
+1.5's sign-off figures stand. The comments are in stage inputs, so ``make``
+reruns the stages; the check that nothing else changed is a rebuild of the
+five DEFs, byte for byte, on a fresh clone.
