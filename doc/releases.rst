@@ -58,7 +58,7 @@ documents only, unless a later release says otherwise.
      - runs/signoff_release_15.rst
    * - 1.5.1
      - this
-     - Documents and one comment: a short README, this history, the balance
+     - Documents and two comments: a short README, this history, the balance
        trim stated as measured
      - release 1.5's run stands
 
