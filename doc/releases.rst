@@ -57,10 +57,10 @@ documents only, unless a later release says otherwise.
        metal alone on 14 spares
      - runs/signoff_release_15.rst
    * - 1.5.1
-     - this
+     - 7928815
      - Documents and two comments: a short README, this history, the balance
        trim stated as measured
-     - release 1.5's run stands
+     - this section; release 1.5's run stands
 
 Revision A over the releases
 ----------------------------
@@ -188,8 +188,8 @@ machine's session. ``make ci`` passed 11 of 11 on a fresh clone of 8f3658c
 in 707 s. DEF MD5: A 0004dfd8..., B 2ce7a0c8..., grade 7ef928c6..., A1
 232d206c..., B1 5877b26d.... Record: runs/signoff_release_15.rst.
 
-Release 1.5.1
--------------
+Release 1.5.1 (7928815)
+-----------------------
 
 A short README for the hand-off, this release history, a Known limits
 section in the integration notes, and the clock tree's balance trim stated
@@ -200,3 +200,12 @@ two comments. No other layout, bench or sign-off input changes, so release
 1.5's sign-off figures stand. The comments are in stage inputs, so ``make``
 reruns the stages; the check that nothing else changed is a rebuild of the
 five DEFs, byte for byte, on a fresh clone.
+
+A fresh clone of 7928815 with an empty build folder ran ``make all`` in
+992 s with no make error, and its five DEFs came out byte for byte as
+release 1.5's: A 0004dfd8..., B 2ce7a0c8..., grade 7ef928c6..., A1
+232d206c..., B1 5877b26d.... A clone of e9afc0c, the comment change alone,
+had given the same five in 1,030 s. ``make ci`` (``.ci/run`` with an empty
+home folder) passed 11 of 11 steps on a second fresh clone of 7928815 in
+825 s. No sign-off was run for this release. Runs: ``runs/runs.csv``, rows
+``release_151_comment_all``, ``release_151_all`` and ``release_151_ci``.

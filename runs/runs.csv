@@ -71,3 +71,6 @@ signoff_release_15_revb1,2026-12-27,1e8e9ed,sign-off,0.283,0.0,0.055,,0,627423,4
 signoff_release_15_reva,2026-12-27,1e8e9ed,sign-off,0.623,0.0,0.055,,0,624660,49261,same run: SIGNOFF PASS tile_engine 30 passed; DEF byte-equal to release 1.4; runs/signoff_release_15.rst
 signoff_release_15_revb,2026-12-27,1e8e9ed,sign-off,0.321,0.0,0.055,,0,627423,49445,same run: SIGNOFF PASS tile_engine-revb 31 passed; eco_cells 276; runs/signoff_release_15.rst
 signoff_release_15_85mhz,2026-12-27,1e8e9ed,sign-off,0.190,0.0,0.042,892,0,627861,49401,same run (its sign-off started again on the same clone after the first start was ended with the session): SIGNOFF PASS tile_engine-85mhz 30 passed at 11.765 ns; DEF byte-equal to release 1.4; power 146.20 mW; runs/signoff_release_15.rst
+release_151_comment_all,2026-12-27,e9afc0c,make all,,,,,,,,fresh clone with an empty build folder: make all 1030 s no make error; five DEFs byte-equal to release 1.5 (balance trim comments only); doc/releases.rst
+release_151_all,2026-12-27,7928815,make all,,,,,,,,release 1.5.1 on a fresh clone with an empty build folder: make all 992 s no make error; five DEFs byte-equal to release 1.5 (A 0004dfd8 B 2ce7a0c8 grade 7ef928c6 A1 232d206c B1 5877b26d); no sign-off run; doc/releases.rst
+release_151_ci,2026-12-27,7928815,make ci,,,,,,,,.ci/run with an empty HOME on a second fresh clone: 11 passed 0 failed, ci finished in 825 s; doc/releases.rst
