@@ -50,7 +50,7 @@
       "+test=toggle +case=stalls,rot270 +ready=toggle",
       "+test=after_valid +case=stalls,rot180 +ready=after_valid",
       "+test=long +case=step,stalls +ready=long +seed=3",
-      "+test=protocol +case=late,config,status2,count +ready=random +seed=2",
+      "+test=protocol +case=late,config,status2,count,lane_ahead +ready=random +seed=2",
       "+test=malformed +case=bad_kind,bad_length,bad_lane,no_group,dup_start,early_last,no_last,zeros,big_m,overrun",
       "+test=reset +case=small +traffic=workload +seed=5",
       "+test=worst +case=worst,flat,clamp +ready=random +seed=4",
