@@ -142,7 +142,8 @@ and the final netlist.
      - Minor
      - Revision B moves pins and buffers paths, and output flops move at
        most about 100 um.
-     - revision B sign-off, not started: revision B is not built yet
+     - revision B sign-off of release 1.5, clock pin slew 114.9 ps at tt
+       (runs/signoff_release_15.rst)
    * - DR14
      - The bank cluster was wider than the middle third, and the rotator had
        no room.

@@ -25,8 +25,8 @@ in_last        in   1      north  5.0 / 0 ns           n/a
 in_data        in   64     north  5.0 / 0 ns           n/a
 in_ready       out  1      north  5.0 / 0 ns           0
 out_valid      out  1      north  5.0 / 0 ns           0
-out_status     out  1      north  5.0 / 0 ns           0
-out_last       out  1      north  5.0 / 0 ns           0
+out_status     out  1      north  5.0 / 0 ns           0 from the second rising edge
+out_last       out  1      north  5.0 / 0 ns           0 from the second rising edge
 out_data       out  64     north  5.0 / 0 ns           not defined
 out_addr       out  24     north  5.0 / 0 ns           not defined
 out_ready      in   1      north  5.0 / 0 ns           n/a
@@ -163,7 +163,9 @@ Flag         Meaning
 ===========  ===============================================================
 flag_idle    1 when no packet is in progress, no group is open or in flight,
              no status request is outstanding and the output holds no beat.
-             It comes from a flop, so it follows that state by one cycle.
+             A word accepted on the input bus counts as a packet in progress
+             until the parser takes it. It comes from a flop, so it follows
+             that state by one cycle.
              In revisions A1 and B1, while it is 1, ``flag_error`` holds
              exactly the settings that no reply has reported.
 flag_error   Set by any case of the specification's section Errors. In
@@ -263,20 +265,20 @@ one resource, with the outcome or a note that the order is free.
        before the request and comes ahead of every beat of groups accepted
        after it.
    * - Two status requests
-     - One may be outstanding, from the edge at which the parser takes it
-       until its reply beat is transferred. The parser takes a request one or
-       more cycles after its transfer and decides then. A request taken while
-       another is outstanding is dropped with no reply and sets
-       ``flag_error``, so a request sent before the previous reply is
-       transferred may be answered or dropped. The parser never waits on a
-       request, so chunks behind it keep flowing to the open groups. In
+     - One may be outstanding, from the edge at which the parser takes it up to
+       and including the edge at which its reply beat is transferred. The
+       parser takes a request one or more cycles after its transfer and decides
+       then. A request taken while another is outstanding is dropped with no
+       reply and sets ``flag_error``, so a request sent before the previous
+       reply is transferred may be answered or dropped. The parser never waits
+       on a request, so chunks behind it keep flowing to the open groups. In
        revisions A1 and B1 the outstanding reply reports the drop if it is
-       first offered after the parser takes the dropped request. It is
-       whenever a group accepted before the outstanding request is still open
-       when the second request is accepted. If the outstanding reply is
-       already on the bus, held by ``out_ready`` at 0, the next reply reports
-       the drop. The controller also sees the drop as a tag without a reply,
-       ahead of the reply to its next request.
+       first offered after the parser takes the dropped request. It is whenever
+       a group accepted before the outstanding request is still open when the
+       second request is accepted. If the outstanding reply is already on the
+       bus, held by ``out_ready`` at 0, the next reply reports the drop. The
+       controller also sees the drop as a tag without a reply, ahead of the
+       reply to its next request.
    * - Two groups for one lane
      - A group start for a lane whose group is still open (fewer than 32 of
        its chunks accepted) is an error. It is discarded and sets

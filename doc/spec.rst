@@ -75,7 +75,8 @@ payload s  23:0      base address of separation s, in 8-byte beats
 payload s  47:32     line stride of separation s, in 8-byte beats
 =========  ========  =========================================================
 
-Payload word s (s = 0 to 3) belongs to separation s. Each word of a
+Other payload bits are ignored. Payload word s (s = 0 to 3) belongs to
+separation s. Each word of a
 configuration packet takes effect as it is accepted: the header sets rotation,
 W and H, and payload word s sets base and stride of separation s. A group
 takes a copy of all of them when its group start is accepted, and keeps it to
@@ -89,8 +90,8 @@ output bus, placed after every beat of every group accepted before the
 request and ahead of every beat of groups accepted after it.
 
 At most one request may be outstanding. A request is outstanding from the edge
-at which the parser takes it from the input skid buffer until its reply beat is
-transferred on the output bus. The parser takes a request one or more cycles
+at which the parser takes it from the input skid buffer up to and including the
+edge at which its reply beat is transferred on the output bus. The parser takes a request one or more cycles
 after its transfer on the input bus, and it decides then. A request taken while
 another is outstanding sets ``flag_error`` and is dropped without a reply. A
 request sent before the previous reply has been transferred may therefore be
@@ -308,8 +309,8 @@ H - 1 - Y, row X. The beat that holds the pixel has ``out_addr`` = base +
 oy * stride + (ox >> 3) modulo 2^24, and the pixel is byte ox mod 8 of
 ``out_data`` (byte 0 in bits 7:0).
 
-Each emitted tile gives 32 beats. Within the rotated tile, with output row ro
-(0 to 15, in output order) and half h (0 for the half with the smaller ox),
+Each emitted tile gives 32 beats. Within the rotated tile, with output row
+ro = oy mod 16 and half h (0 for the half with the smaller ox),
 beat 8 (ro >> 2) + 4 h + (ro mod 4) is sent in that position. ``out_last`` is
 asserted on beat 31 of each tile.
 
@@ -493,8 +494,9 @@ Idle
 ----
 
 ``flag_idle`` is 1 when no packet is in progress, no group is open or in
-flight, no status request is outstanding and the output holds no beat. It is
-registered, so it follows the state by one cycle.
+flight, no status request is outstanding and the output holds no beat. A word
+accepted on the input bus counts as a packet in progress until the parser
+takes it. The flag is registered, so it follows the state by one cycle.
 
 In revisions A1 and B1, while ``flag_idle`` is 1, ``flag_error`` holds exactly
 the settings that no reply has reported. A status request sent then reports
