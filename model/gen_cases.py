@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 
+import argparse
+import itertools
 import math
 import os
 import random
 import sys
 from collections import deque
 
+import tile_model
 from tile_model import (ADDRESS_MASK, CHUNKS, LANES, SLOTS, TILE, Engine, GroupState,
                         chunk_header, config_words, context, decode_chunk, encode_chunk,
                         encode_slot, golomb_code, golomb_k, group_word, header, map_error,
@@ -259,6 +262,47 @@ def run_engine(stream):
 
 def engine_groups(engine):
     return [token for token in engine.tokens if hasattr(token, "state")]
+
+
+def tile_sets(lanes):
+    return 2 if lanes <= 4 else 1
+
+
+class BoundWatch(Engine):
+    """The engine's parse, counting for each open group the group starts that every other
+    lane has been sent since its start. Chunks are counted, not decoded."""
+
+    def __init__(self, lanes):
+        super().__init__(lanes)
+        self.sets = tile_sets(lanes)
+        self.starts_since = {}
+
+    def start_group(self, lane, *fields):
+        for group, starts in self.starts_since.items():
+            if group.lane != lane:
+                starts[lane] += 1
+        super().start_group(lane, *fields)
+        self.starts_since[self.open[lane]] = [0] * self.lanes
+
+    def chunk(self, lane, words):
+        for group, starts in self.starts_since.items():
+            assert group.lane == lane or starts[lane] <= self.sets, (
+                "order past the bound at word %d: lane %d is sent a chunk of its group start %d since "
+                "group %d opened on lane %d, which is still open; its tile sets take the chunks of "
+                "starts 1 to %d only" % (self.words_seen, lane, starts[lane], group.number, group.lane,
+                                         self.sets))
+        group = self.open[lane]
+        group.chunks += 1
+        if group.chunks == CHUNKS:
+            self.open[lane] = None
+            del self.starts_since[group]
+
+
+def check_bound(words, lanes):
+    """Fails on an order that the interface does not allow: while a group is open, each other
+    lane may be sent the chunks of as many later groups as it has tile sets, and the start of
+    one more. words holds (data, last) pairs."""
+    BoundWatch(lanes).run(words)
 
 
 def check_lossless(engine, stream, skip=()):
@@ -536,6 +580,83 @@ def case_status2():
     engine = run_engine(stream)
     check_lossless(engine, stream)
     assert fault_reasons(engine) == ["second status request"]
+    return stream, engine
+
+
+# LANES AHEAD
+
+def lead_section(stream, rng, held_lane, leading, places):
+    """A group of held_lane stays open while each leading lane goes as far ahead as the bound
+    allows: whole groups for its tile sets in lane turns, then one more start. The open group's
+    32 chunks follow, then the leading lanes' last groups in lane turns."""
+    sets = tile_sets(LANES)
+    first = len(stream.words)
+
+    def job(lane):
+        tx, ty = next(places)
+        return Job((tx // 4 + ty) % 4, tx, ty, contone_group(rng))
+
+    held = stream.start(held_lane, job(held_lane))
+    stream.press({lane: [job(lane) for _ in range(sets)] for lane in leading})
+    last = {lane: stream.start(lane, job(lane)) for lane in leading}
+    while not held.done():
+        stream.chunk(held_lane, held)
+
+    # The order queue holds every group started while the held group is open
+    headers = [data for number, (_, _, data) in enumerate(stream.words)
+               if number >= first and stream.words[number - 1][1]]
+    starts = [data >> 48 & 7 for data in headers if data >> 60 == 3]
+    assert all(starts.count(lane) <= sets + 1 for lane in range(LANES)), "a lane with too many groups in flight"
+    assert len(starts) <= 3 * LANES + 1, "more groups in flight than the order queue holds"
+
+    while not all(encoder.done() for encoder in last.values()):
+        for lane in leading:
+            if not last[lane].done():
+                stream.chunk(lane, last[lane])
+
+
+def case_lane_ahead():
+    """Lanes as far ahead of an older open group as the interface allows: lane 1 ahead of
+    lane 0, then every other lane ahead of lane 0, then every other lane ahead of the highest."""
+    rng = random.Random(5004)
+    stream = Stream()
+    stream.config(0, 16, 4, separations(rng))
+    places = itertools.cycle([(tx, ty) for ty in range(4) for tx in (0, 4, 8, 12)])
+    lead_section(stream, rng, 0, [1], places)
+    lead_section(stream, rng, 0, list(range(1, LANES)), places)
+    lead_section(stream, rng, LANES - 1, list(range(LANES - 1)), places)
+    engine = run_engine(stream)
+    check_lossless(engine, stream)
+    assert not engine.error
+    assert all(len(group.tiles_in_band()) == 4 for group in engine_groups(engine))
+    return stream, engine
+
+
+def case_past_bound():
+    """The order seen to stop the block: lane 1 is sent chunks of the group it starts after
+    filling its tile sets, ahead of the open group of lane 0. Made only when named."""
+    rng = random.Random(5007)
+    sets = tile_sets(LANES)
+    stream = Stream()
+    stream.config(0, 16, 4, separations(rng))
+    held = stream.start(0, Job(0, 0, 0, contone_group(rng)))
+    jobs = [Job(1, tx, ty, contone_group(rng)) for tx, ty in [(4, 0), (4, 1), (8, 0)][:sets + 1]]
+    stream.press({1: jobs[:-1]})
+    ahead = stream.start(1, jobs[-1])
+
+    # Chunks 0 to 7 with two tile sets, as seen, and with one set chunks past 15 payload words
+    payload = 0
+    while ahead.chunk < 8 if sets == 2 else payload <= 15:
+        stream.chunk(1, ahead)
+        payload += stream.chunk_lengths[-1]
+    assert min(stream.chunk_lengths[-ahead.chunk:]) >= 2, "a chunk sent ahead is shorter than two words"
+    while not held.done():
+        stream.chunk(0, held)
+    while not ahead.done():
+        stream.chunk(1, ahead)
+    engine = run_engine(stream)
+    check_lossless(engine, stream)
+    assert not engine.error
     return stream, engine
 
 
@@ -890,7 +1011,14 @@ CASES = [
     ("small", case_small),
     ("clamp", case_clamp),
     ("count", case_count),
+    ("lane_ahead", case_lane_ahead),
 ]
+
+# Made only when named: the order past the bound, whose bench run stops with the input bus held.
+NAMED_CASES = [
+    ("past_bound", case_past_bound),
+]
+PAST_BOUND = {"past_bound"}
 
 
 # OUTPUT
@@ -905,8 +1033,10 @@ def cycle_estimate(stream, engine, beats):
     return max(words, decode, len(beats))
 
 
-def write_case(name, builder):
+def write_case(name, builder, root=CASES_DIR):
     stream, engine = builder()
+    if name not in PAST_BOUND:
+        check_bound([(data, last) for _, last, data in stream.words], LANES)
     beats = engine.beats()
     pixel_beats = sum(1 for beat in beats if not beat[0])
 
@@ -919,7 +1049,7 @@ def write_case(name, builder):
                 if position & 4 == 0:
                     assert (raw[tile + position] & ADDRESS_MASK) != ADDRESS_MASK, "row straddles the wrap"
     title = "// generated by model/gen_cases.py, case %s\n" % name
-    folder = os.path.join(CASES_DIR, name)
+    folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
 
     lines = []
@@ -951,22 +1081,41 @@ def write_case(name, builder):
     }
 
 
-def main(names):
-    chosen = [(name, builder) for name, builder in CASES if not names or name in names]
-    unknown = set(names) - {name for name, _ in CASES}
+def use_lanes(count):
+    global LANES
+    LANES = count
+    tile_model.LANES = count
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the bench's case files from the model.")
+    parser.add_argument("names", nargs="*", help="cases to write, by default every case of the table")
+    parser.add_argument("--lanes", type=int, choices=(3, 4, 5), default=LANES)
+    parser.add_argument("--out", default=CASES_DIR, help="folder for the case folders")
+    args = parser.parse_args()
+
+    # The table's cases are written for four lanes, so another count makes only named cases
+    if args.lanes != LANES and not args.names:
+        parser.error("name the cases to make at %d lanes" % args.lanes)
+    use_lanes(args.lanes)
+    table = CASES + NAMED_CASES
+    unknown = set(args.names) - {name for name, _ in table}
     if unknown:
         sys.exit("unknown case: " + ", ".join(sorted(unknown)))
-    print("%-11s %7s %7s %7s %5s %6s %6s %8s  %s" % ("case", "words", "beats", "pixel", "error", "bus",
-                                                     "code", "cycles", "notes"))
+    chosen = [(name, builder) for name, builder in table if name in args.names] if args.names else CASES
+
+    width = max(11, *(len(name) for name, _ in chosen))
+    print("%-*s %7s %7s %7s %5s %6s %6s %8s  %s" % (width, "case", "words", "beats", "pixel", "error", "bus",
+                                                      "code", "cycles", "notes"))
     total = 0
     for name, builder in chosen:
-        row = write_case(name, builder)
+        row = write_case(name, builder, args.out)
         total += row["cycles"]
-        print("%-11s %7d %7d %7d %5d %6.2f %6.2f %8d  %s" % (
-            row["name"], row["words"], row["beats"], row["pixel_beats"], row["error"], row["bpp"],
+        print("%-*s %7d %7d %7d %5d %6.2f %6.2f %8d  %s" % (
+            width, row["name"], row["words"], row["beats"], row["pixel_beats"], row["error"], row["bpp"],
             row["code"], row["cycles"], row["notes"]))
-    print("cycles at least %d over %d cases" % (total, len(chosen)))
+    print("cycles at least %d over %d cases at %d lanes" % (total, len(chosen), LANES))
 
 
 if __name__ == "__main__":
-    main(sys.argv[1:])
+    main()

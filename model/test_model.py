@@ -337,6 +337,26 @@ def test_cases_reproducible():
         assert words == [idle << 72 | last << 64 | data for idle, last, data in stream.words], name
 
 
+def test_lane_bound():
+    import gen_cases
+    stream, _ = gen_cases.case_lane_ahead()
+    gen_cases.check_bound([(data, last) for _, last, data in stream.words], LANES)
+
+    # The order seen to stop the block fails at the first chunk of lane 1's third group
+    stream, _ = gen_cases.case_past_bound()
+    headers = [number for number, word in enumerate(stream.words) if number == 0 or stream.words[number - 1][1]]
+    third = [number for number in headers if stream.words[number][2] >> 60 == 3][3]
+    first_chunk = next(number for number in headers if number > third)
+    end = next(number for number in range(first_chunk, len(stream.words)) if stream.words[number][1])
+    try:
+        gen_cases.check_bound([(data, last) for _, last, data in stream.words], LANES)
+    except AssertionError as fault:
+        assert str(fault).startswith("order past the bound at word %d: lane 1 is sent a chunk of its "
+                                     "group start 3 since group 0 opened on lane 0" % (end + 1)), str(fault)
+    else:
+        raise AssertionError("the order seen to stop the block passes the bound check")
+
+
 def test_case_files():
     folders = sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "*", "")))
     assert len(folders) >= 20, "cases missing, run model/gen_cases.py"

@@ -406,14 +406,14 @@ class Status:
 
 
 class Engine:
-    def __init__(self, lanes=LANES):
-        self.lanes = lanes
+    def __init__(self, lanes=None):
+        self.lanes = LANES if lanes is None else lanes
         self.rotation = 0
         self.width = 0
         self.height = 0
         self.base = [0] * 4
         self.stride = [0] * 4
-        self.open = [None] * lanes
+        self.open = [None] * self.lanes
         self.tokens = []
         self.accepted_groups = 0
         self.last_status = None
