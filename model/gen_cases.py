@@ -977,6 +977,39 @@ def case_count():
     return stream, engine
 
 
+# FIVE LANES
+
+def five_lane_workload(rng, content):
+    """24 groups per lane in lane turns with no gaps, every tile in a band of 16 by 6."""
+    assert LANES == 5, "a five-lane case, made with --lanes 5"
+    stream = Stream()
+    stream.config(1, 16, 6, separations(rng))
+    jobs = {lane: [Job(lane % 4, 4 * (number % 4), number // 4, content(lane, number)) for number in range(24)]
+            for lane in range(LANES)}
+    stream.press(jobs)
+    engine = run_engine(stream)
+    check_lossless(engine, stream)
+    assert not engine.error
+    assert all(len(group.tiles_in_band()) == 4 for group in engine_groups(engine))
+    return stream, engine
+
+
+def case_workload_five():
+    """Sustained workload on five lanes, mixed contone."""
+    rng = random.Random(1002)
+    images = [contone_page(rng, 16 * TILE, 6 * TILE, low, high)
+              for low, high in [(1, 10), (2, 12), (2, 14), (1, 12), (2, 10)]]
+    return five_lane_workload(rng, lambda lane, number: page_tiles(images[lane], 4 * (number % 4), number // 4))
+
+
+def case_workload_five_worst():
+    """Sustained workload on five lanes with pixels chosen for 12-bit codes."""
+    rng = random.Random(7003)
+    stream, engine = five_lane_workload(rng, lambda lane, number: worst_group(rng))
+    assert min(stream.chunk_lengths) == 6, "a chunk of the workload is shorter than six words"
+    return stream, engine
+
+
 # CASE TABLE
 
 # A case holds at most one status request that gets a reply, because whether an earlier reply
@@ -1014,8 +1047,11 @@ CASES = [
     ("lane_ahead", case_lane_ahead),
 ]
 
-# Made only when named: the order past the bound, whose bench run stops with the input bus held.
+# Made only when named: the five-lane workloads, and the order past the bound, whose bench
+# run stops with the input bus held.
 NAMED_CASES = [
+    ("workload_five", case_workload_five),
+    ("workload_five_worst", case_workload_five_worst),
     ("past_bound", case_past_bound),
 ]
 PAST_BOUND = {"past_bound"}
