@@ -11,7 +11,7 @@ space := $(empty) $(empty)
 comma := ,
 
 .DEFAULT_GOAL := all
-.PHONY: all lint bench kit synth lanes equivalence ci ci-signoff ci-equivalence ci-early signoff FORCE
+.PHONY: all lint bench lanes-bench kit synth lanes equivalence ci ci-signoff ci-equivalence ci-early signoff FORCE
 FORCE:
 
 # DESIGN
@@ -126,6 +126,52 @@ $(BENCH_DIR)/.stamp: FORCE
 		--period-ns $(BENCH_PERIOD_NS) --logs $(BENCH_DIR)/logs && \
 	$(STAMP) write $@ $(BENCH_INPUTS)
 
+# The bench at LANES 3 and 5: a copy with the lane count, the instance's parameter and the
+# throughput floor put in, run from a folder of its own that holds the cases made for that count,
+# since the bench reads tests/cases under the folder it runs in. The two lane counts build at
+# once, with half the threads each. Floors are whole Mpixel/s at the bench's 12.5 ns figure; the
+# three-lane one is three quarters of the four-lane target, as no three-lane workload runs.
+LANES3_MPIXEL_FLOOR := 225
+LANES5_MPIXEL_FLOOR := 260
+LANES_BENCH_DIR := $(BUILD)/lanes_bench
+LANES_BENCH_SOURCE := tb/tile_engine_tb.sv
+LANES_BENCH_THREADS := $(shell echo $$((($(THREADS) + 1) / 2)))
+LANES_BENCH_INPUTS := $(RTL_FILES) $(BENCH_FILES) model/gen_cases.py model/tile_model.py scripts/run_bench.py
+LANES_AHEAD_RUNS := '+test=lane_ahead +case=lane_ahead +ready=random +seed=2' '+test=lane_ahead +case=lane_ahead +ready=always'
+LANES3_CASES := lane_ahead
+LANES3_RUNS := $(LANES_AHEAD_RUNS)
+LANES5_CASES := lane_ahead workload_five
+LANES5_RUNS := $(LANES_AHEAD_RUNS) '+test=workload +case=workload_five'
+
+lanes-bench:
+	@$(MAKE) --no-print-directory -j 2 -O $(LANES_BENCH_DIR)/lanes3/.stamp $(LANES_BENCH_DIR)/lanes5/.stamp
+
+# A copy in which a pattern matched nothing stops here, before it builds a four-lane bench.
+$(LANES_BENCH_DIR)/lanes%/.stamp: FORCE
+	@$(call stale,$@ $(LANES_BENCH_INPUTS) --key floor=$(LANES$*_MPIXEL_FLOOR) --key "runs=$(LANES$*_RUNS)"); \
+	dir=$(LANES_BENCH_DIR)/lanes$*; \
+	rm -rf $$dir && mkdir -p $$dir && \
+	sed -e 's/^\( *localparam int  *LANES  *= *\)4;/\1$*;/' \
+	    -e 's/^\( *\)tile_engine dut (/\1tile_engine #(.LANES($*)) dut (/' \
+	    -e 's/^\( *localparam real  *TARGET_MPIXEL *= *\)[0-9.]*;/\1$(LANES$*_MPIXEL_FLOOR).0;/' \
+	    $(LANES_BENCH_SOURCE) > $$dir/tile_engine_tb.sv && \
+	[ "$$(diff $(LANES_BENCH_SOURCE) $$dir/tile_engine_tb.sv | grep -c '^>')" -eq 3 ] && \
+	grep -Eq '^ *localparam int +LANES += $*;' $$dir/tile_engine_tb.sv && \
+	grep -Fq 'tile_engine #(.LANES($*)) dut (' $$dir/tile_engine_tb.sv && \
+	grep -Eq '^ *localparam real +TARGET_MPIXEL += $(LANES$*_MPIXEL_FLOOR)\.0;' $$dir/tile_engine_tb.sv || \
+	    { echo "$$dir/tile_engine_tb.sv: lane count, parameter or floor not put in"; exit 1; }; \
+	python3 model/gen_cases.py --lanes $* --out $$dir/tests/cases $(LANES$*_CASES) > $$dir/cases.log 2>&1 || \
+		{ tail -n 30 $$dir/cases.log; exit 1; }; \
+	verilator --binary --timing --timescale 1ns/1ps -j $(LANES_BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+		-DFUNCTIONAL -DUNIT_DELAY= --top-module $(BENCH_TOP) --Mdir $$dir/obj -o bench \
+		$(SC_MODELS) $(RTL_FILES) $$dir/tile_engine_tb.sv $(filter-out $(LANES_BENCH_SOURCE),$(BENCH_FILES)) \
+		> $$dir/build.log 2>&1 || { tail -n 30 $$dir/build.log; exit 1; }; \
+	printf '%s\n' $(LANES$*_RUNS) > $$dir/runs.txt && \
+	echo "LANES = $*" && \
+	( cd $$dir && python3 $(CURDIR)/scripts/run_bench.py --binary obj/bench --runs runs.txt \
+		--period-ns $(BENCH_PERIOD_NS) --logs logs ) && \
+	$(STAMP) write $@ $(LANES_BENCH_INPUTS) --key floor=$(LANES$*_MPIXEL_FLOOR) --key "runs=$(LANES$*_RUNS)"
+
 # SYNTHESIS
 SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) $(SDC_COMMON) tools/synth.tcl tools/tools.mk $(SRAM_LEF) $(SRAM_LIB) $(TECH_LEF) $(SC_LEF)
 SYNTH_KEYS = --key LANES=$(LANES) --key "$(DONT_USE_CELLS)" --key CLOCK_GATE=$(CLOCK_GATE_CELL) --key "$(CLOCK_GATED)"
@@ -164,7 +210,7 @@ $(EQUIV_STAMP): $(SYNTH_DIR)/.stamp FORCE
 # CONTINUOUS INTEGRATION
 CI_DIR := $(BUILD)/signoff
 CI_CHECKS := lock,design,bench,mutants,coverage
-CI_STEPS := ci-signoff place-global ci-equivalence ci-early check-floorplan scan-sim reset-xcheck ci-grade-lock ci-grade-early \
+CI_STEPS := ci-signoff lanes-bench place-global ci-equivalence ci-early check-floorplan scan-sim reset-xcheck ci-grade-lock ci-grade-early \
     ci-flag ci-flag-lock
 
 ci-signoff:
@@ -203,7 +249,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 # SIGN-OFF
-all: lint bench synth $(LAYOUT_FINAL) equivalence revb revb-equivalence grade grade-equivalence flag-bench flag
+all: lint bench lanes-bench synth $(LAYOUT_FINAL) equivalence revb revb-equivalence grade grade-equivalence flag-bench flag
 
 # Both revisions, the 85 MHz grade and revisions A1 and B1 are signed off, each followed by the project's own checks,
 # and every step runs even when another fails.
