@@ -297,6 +297,9 @@ class BoundWatch(Engine):
             self.open[lane] = None
             del self.starts_since[group]
 
+    def status(self, tag):
+        """Status requests take no part in the bound."""
+
 
 def check_bound(words, lanes):
     """Fails on an order that the interface does not allow: while a group is open, each other
