@@ -1,6 +1,6 @@
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -195,6 +195,7 @@
+@@ -198,6 +198,7 @@
          self.bits = 0
          self.chunk_lengths = []
          self.notes = ""
@@ -8,7 +8,7 @@
  
      def packet(self, words, idle=0, last=True):
          for i, data in enumerate(words):
-@@ -203,7 +204,9 @@
+@@ -206,7 +207,9 @@
      def config(self, rotation, width, height, separations, idle=0):
          self.packet(config_words(rotation, width, height, separations), idle)
  
@@ -19,7 +19,7 @@
          self.packet([status_word(tag)], idle)
  
      def start(self, lane, job, idle=0):
-@@ -249,10 +252,93 @@
+@@ -252,10 +255,93 @@
              turn += 1
  
  
@@ -114,7 +114,7 @@
      engine.run([(data, last) for _, last, data in stream.words])
      return engine
  
-@@ -856,12 +942,228 @@
+@@ -1013,12 +1099,228 @@
      return stream, engine
  
  
@@ -347,10 +347,10 @@
  
  CASES = [
      ("workload", case_workload),
-@@ -890,6 +1192,13 @@
-     ("small", case_small),
+@@ -1048,6 +1350,13 @@
      ("clamp", case_clamp),
      ("count", case_count),
+     ("lane_ahead", case_lane_ahead),
 +    ("report", case_report),
 +    ("short_chunk", case_short_chunk),
 +    ("error_timing", case_error_timing),
@@ -360,9 +360,9 @@
 +    ("later_cases", case_later_cases),
  ]
  
- 
-@@ -922,18 +1231,34 @@
-     folder = os.path.join(CASES_DIR, name)
+ # Made only when named: the five-lane workloads, and the order past the bound, whose bench
+@@ -1091,18 +1400,34 @@
+     folder = os.path.join(root, name)
      os.makedirs(folder, exist_ok=True)
  
 +    # Bit 65 marks a request that the bench sends only once the reply before it is on the
@@ -400,7 +400,7 @@
      with open(os.path.join(folder, "meta.hex"), "w") as handle:
          handle.write(title + "\n".join("%08x" % value for value in meta) + "\n")
  
-@@ -943,7 +1268,7 @@
+@@ -1112,7 +1437,7 @@
          "words": len(stream.words),
          "beats": len(beats),
          "pixel_beats": pixel_beats,
@@ -411,7 +411,7 @@
          "notes": stream.notes,
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -405,20 +405,25 @@
+@@ -425,20 +425,25 @@
  
  
  def test_case_files():

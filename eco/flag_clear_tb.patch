@@ -11,7 +11,7 @@
        "+test=toggle +case=stalls,rot270 +ready=toggle",
        "+test=after_valid +case=stalls,rot180 +ready=after_valid",
        "+test=long +case=step,stalls +ready=long +seed=3",
-       "+test=protocol +case=late,config,status2,count +ready=random +seed=2",
+       "+test=protocol +case=late,config,status2,count,lane_ahead +ready=random +seed=2",
        "+test=malformed +case=bad_kind,bad_length,bad_lane,no_group,dup_start,early_last,no_last,zeros,big_m,overrun",
 -      "+test=reset +case=small +traffic=workload +seed=5",
 +      "+test=reset +case=small,late,report +traffic=workload,report_reset +seed=5 +require=reset",
@@ -33,7 +33,7 @@
  +test=toggle +case=stalls,rot270 +ready=toggle                                                                # out_ready toggling every cycle
  +test=after_valid +case=stalls,rot180 +ready=after_valid                                                      # out_ready raised only after out_valid
  +test=long +case=step,stalls +ready=long +seed=3                                                              # long backpressure that backs up the rotator, the lanes and the input
- +test=protocol +case=late,config,status2,count +ready=random +seed=2                                          # late first chunk, band end then status request, configuration in flight, requests under backpressure, second request dropped, more than 256 group starts before a reply
+ +test=protocol +case=late,config,status2,count,lane_ahead +ready=random +seed=2                               # late first chunk, band end then status request, configuration in flight, requests under backpressure, second request dropped, more than 256 group starts before a reply, a lane as far ahead of an older open group as the interface allows with that group's chunks last
  +test=malformed +case=bad_kind,bad_length,bad_lane,no_group,dup_start,early_last,no_last,zeros,big_m,overrun  # malformed packets and codes, beats still exact, flag_error set
 -+test=reset +case=small +traffic=workload +seed=5                                                             # random start and resets, reset in mid-traffic held the minimum length, access right after it, reset with the lanes stalled
 ++test=reset +case=small,late,report +traffic=workload,report_reset +seed=5 +require=reset                     # random start and resets, each traffic case cut before each case by a reset in mid-traffic held the minimum length with an access right after it and by one with the lanes stalled, each case in capture mode, a reset between an error case and its reply, the replies after reset report only later errors
