@@ -286,9 +286,22 @@ one resource, with the outcome or a note that the order is free.
        whose previous group is closed is legal. It may wait on the bus, with
        ``in_ready`` at 0, until the lane can take it, and it is accepted then.
    * - Chunks of different lanes
-     - The order between lanes is free. Within a lane, chunks count 0 to 31 in
-       the order they are accepted. A chunk for a lane whose FIFO is full
-       holds the bus, and chunks for other lanes wait behind it.
+     - Within a lane, chunks count 0 to 31 in the order they are accepted. A
+       chunk for a lane whose FIFO is full holds the bus, and chunks for
+       other lanes wait behind it. The order between lanes is free within
+       the lead bound below.
+   * - A lane ahead of an older open group
+     - While a group is open, each other lane may be sent the chunks of at
+       most S groups whose starts follow that group's start, and then the
+       start of one more group, but none of that group's chunks until the
+       open group is closed. S is a lane's number of tile sets: 2 with three
+       or four lanes, 1 with five. A controller keeps the bound by counting,
+       for each open group, the group starts it has sent to each other lane
+       since that group's start. Within it, the lane holds the S groups in
+       its sets and the next start as its pending start, and the open
+       group's chunks pass. Past it, the lane's FIFO fills with chunks that
+       wait on the open group, the bus stops for good with ``in_ready`` at
+       0, and only a reset frees it.
    * - Tile slot reuse
      - A lane writes its two sets of four tile slots in turn. When its next
        set still belongs to the rotator, the lane waits with its clock gate
