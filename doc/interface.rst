@@ -299,9 +299,9 @@ one resource, with the outcome or a note that the order is free.
        for each open group, the group starts it has sent to each other lane
        since that group's start. Within it, the lane holds the S groups in
        its sets and the next start as its pending start, and the open
-       group's chunks pass. Past it, the lane's FIFO fills with chunks that
-       wait on the open group, the bus stops for good with ``in_ready`` at
-       0, and only a reset frees it.
+       group's chunks pass. Past it, the lane's FIFO can fill with chunks
+       that wait on the open group, and the bus then stops for good with
+       ``in_ready`` at 0 until a reset.
    * - Tile slot reuse
      - A lane writes its two sets of four tile slots in turn. When its next
        set still belongs to the rotator, the lane waits with its clock gate

@@ -511,7 +511,8 @@ Throughput
 Figure                          Value
 ==============================  ==================================================
 Peak                            4 lanes x 80 MHz = 320 Mpixel/s
-Target                          300 Mpixel/s sustained (four separations at 75)
+Target, four lanes              300 Mpixel/s sustained (four separations at 75)
+Five lanes                      at least 260 Mpixel/s sustained
 Group overhead                  about 6 cycles in 1030
 Input bus at 12 bits per pixel  4 lanes x 7 words per 32 cycles = 0.875 words/cycle
 Output bus                      0.5 beats per cycle at peak
@@ -520,7 +521,13 @@ Bank writes                     1 word per cycle over four banks
 
 The bench's sustained workload prints ``FIGURE mpixels_per_s``: the pixels of
 all pixel beats, over the cycles from the first input word accepted to the last
-output beat accepted, at the 12.5 ns period.
+output beat accepted, at the 12.5 ns period. The 300 Mpixel/s target is the
+four-lane build's. A five-lane build has one tile set per lane, so each lane
+waits after every group until the rotator has read that set. Its bench runs a
+workload of 24 groups per lane, fed in lane turns with every tile in the band
+and ``out_ready`` at 1, and fails below 260 Mpixel/s. It measured 270.4
+Mpixel/s, and 239.7 Mpixel/s with 12-bit codes on every slot
+(runs/lane_ahead.rst).
 
 Reset
 -----
