@@ -18,6 +18,9 @@ Floorplan, pin sides        DEF whose die is twice as tall, so the north pins  `
 Floorplan, orientation      DEF with bank B1 turned to MX                      ``FAIL B1 orientation`` (runs/layout_first_place.rst)
 Clock                       an SDC with a clock-path slew limit of 0.10 ns     ``FAIL func ss_100C_1v60: clock slew 0.588 ns over
                                                                                0.1`` (runs/layout_route.rst)
+Clock, corner parasitics    release 1.2's revision A (c90540e) against         ``FAIL func ss_100C_1v60: insertion 3.476 ns over
+                            3.40 ns, which the check on nominal wires passed   3.4``, and ``FAIL missing input`` without a SPEF
+                            at 3.346 ns; a missing SPEF                        (runs/clock_check_corners.rst)
 Scan shift                  netlist copies with chain 3 cut, bypassed,         every fault caught, on every run of the check
                             lengthened, or crossed with chain 4
 Four-state reset            RTL copy with the reset of flag_error removed      caught, on every run of the check

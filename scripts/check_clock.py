@@ -7,13 +7,13 @@ import sys
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_clock.tcl")
 
 
-def run_session(corner, mode, args, libraries, sdc, folder):
+def run_session(corner, mode, args, libraries, spef, sdc, folder):
     environment = dict(os.environ)
     environment.update({
         "CHECK_LEFS": " ".join(args.lef),
         "CHECK_LIBS": " ".join(libraries),
         "CHECK_DEF": args.def_file,
-        "CHECK_SPEF": args.spef,
+        "CHECK_SPEF": spef,
         "CHECK_SDC": sdc,
         "CHECK_EXTRA_SDC": args.extra_sdc or "",
     })
@@ -27,7 +27,7 @@ def run_session(corner, mode, args, libraries, sdc, folder):
             words = line.split()
             if not words:
                 continue
-            if words[0] in ("LATEST", "EARLIEST", "SLEW") and len(words) >= 3:
+            if words[0] in ("LATEST", "EARLIEST", "SLEW", "SINK_SLEW") and len(words) >= 3:
                 result[words[0].lower()] = (float(words[1]), words[2])
             elif words[0] in ("SINKS", "TREE_PINS"):
                 result[words[0].lower()] = int(words[1])
@@ -43,10 +43,9 @@ def run_session(corner, mode, args, libraries, sdc, folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--spef", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--corner", nargs=2, action="append", required=True, metavar=("NAME", "LIBRARIES"),
-                        help="corner name and its Liberty files, separated by spaces")
+    parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "LIBRARIES", "SPEF"),
+                        help="corner name, its Liberty files separated by spaces, and its SPEF")
     parser.add_argument("--mode", nargs=2, action="append", required=True, metavar=("NAME", "SDC"))
     parser.add_argument("--max-insertion", type=float, required=True)
     parser.add_argument("--max-skew", type=float, required=True)
@@ -55,7 +54,8 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    for path in [args.def_file, args.spef, *args.lef] + [sdc for _, sdc in args.mode]:
+    spefs = [spef for _, _, spef in args.corner]
+    for path in [args.def_file, *spefs, *args.lef] + [sdc for _, sdc in args.mode]:
         if not os.path.isfile(path):
             print(f"FAIL missing input {path}")
             return 1
@@ -63,17 +63,19 @@ def main():
 
     jobs = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
-        for corner, libraries in args.corner:
+        for corner, libraries, spef in args.corner:
             for mode, sdc in args.mode:
-                jobs.append(pool.submit(run_session, corner, mode, args, libraries.split(), sdc, args.out))
+                jobs.append(pool.submit(run_session, corner, mode, args, libraries.split(), spef, sdc, args.out))
     results = [job.result() for job in jobs]
 
     # LIMITS
     failures = 0
-    print(f"{'mode':8} {'corner':14} {'sinks':>6} {'insertion':>9} {'earliest':>9} {'skew':>6} {'slew':>6} {'limit':>6}")
+    print("times in ns; slew is the worst over every tree pin and over the sinks alone")
+    print(f"{'mode':8} {'corner':14} {'sinks':>6} {'insertion':>9} {'earliest':>9} {'skew':>6} {'tree':>6} "
+          f"{'sink':>6} {'limit':>6}")
     for result in results:
         problems = []
-        if result["status"] != 0 or "latest" not in result or "slew" not in result:
+        if result["status"] != 0 or any(key not in result for key in ("latest", "earliest", "slew", "sink_slew")):
             problems.append(f"session failed, see {result['log']}")
         elif result["sinks"] == 0:
             problems.append("no clock sinks found")
@@ -83,7 +85,8 @@ def main():
             slew = result["slew"][0]
             limit = result.get("slew_limit")
             print(f"{result['mode']:8} {result['corner']:14} {result['sinks']:6d} {insertion:9.3f} "
-                  f"{result['earliest'][0]:9.3f} {skew:6.3f} {slew:6.3f} {limit if limit is not None else '-':>6}")
+                  f"{result['earliest'][0]:9.3f} {skew:6.3f} {slew:6.3f} {result['sink_slew'][0]:6.3f} "
+                  f"{limit if limit is not None else '-':>6}")
             if result["unloaded"]:
                 print(f"note {result['mode']} {result['corner']}: {result['unloaded']} clock cells drive no net")
             if result["untimed"]:

@@ -104,6 +104,14 @@ foreach pin $tree_pins {
         set worst [list $slew [get_full_name $pin]]
     }
 }
+set worst_sink ""
+foreach pin $sinks {
+    set slew [get_property $pin slew_max]
+    if {$worst_sink eq "" || $slew > [lindex $worst_sink 0]} {
+        set worst_sink [list $slew [get_full_name $pin]]
+    }
+}
 puts [format "TREE_PINS %d" [llength $tree_pins]]
 puts [format "SLEW %.3f %s" {*}$worst]
+puts [format "SINK_SLEW %.3f %s" {*}$worst_sink]
 puts "SLEW_LIMIT $clock_slew_limit"
