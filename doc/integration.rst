@@ -10,17 +10,16 @@ specification and the function in the tile engine specification.
 What the top level provides
 ---------------------------
 
-- One clock, ``clk``, at 80 MHz in functional and capture mode (85 MHz for
-  the 85 MHz grade, below) and 25 MHz in scan shift, entering on the west
-  edge. The block's insertion delay from the
-  pin is at most 3.5 ns at the slow corner and its skew at most 0.6 ns, which
-  the neighbour's budgets assume (the specification, section Clock tree).
-  Since release 1.2 the block holds the insertion at 3.40 ns. As built in
-  release 1.5 it is 3.275 ns with a skew of 0.449 ns on revision A and
-  3.322 ns with 0.404 ns on the 85 MHz grade (the project's clock check,
-  runs/signoff_release_15.rst). The views carry the clock latency
-  to every register and SRAM clock pin, so the top level balances against
-  them rather than against these figures.
+- One clock, ``clk``, at 80 MHz in functional and capture mode (85 MHz for the
+  85 MHz grade, below) and 25 MHz in scan shift, entering on the west edge.
+  The block's insertion delay from the pin is at most 3.5 ns at the slow
+  corner and its skew at most 0.6 ns, which the neighbour's budgets assume
+  (the specification, section Clock tree). On the hand-off's slow-corner
+  parasitics the insertion is 3.407 ns with a skew of 0.474 ns on revision A
+  and 3.456 ns with 0.418 ns on the 85 MHz grade (the project's clock check,
+  runs/clock_check_corners.rst). The views carry the clock latency to every
+  register and SRAM clock pin, so the top level balances against them rather
+  than against these figures.
 - ``rst_n``, asynchronous and active low, held low for at least four rising
   edges of ``clk``. In test mode it is synchronous data from the tester.
 - ``test_mode`` and ``scan_en`` held at 0 in functional mode.
@@ -265,8 +264,8 @@ flag_* output delay         5.6 ns              5.3 ns
 scan_*, test_mode, rst_n    25% of the period   25% of the period
 ==========================  ==================  ==================
 
-Its clock tree keeps revision A's bounds: insertion at most 3.40 ns and skew
-at most 0.6 ns at ss. What its sign-off simulated, and at which clock: the
+Its clock tree keeps the specification's bounds: insertion at most 3.5 ns and
+skew at most 0.6 ns at ss. What its sign-off simulated, and at which clock: the
 power step and its IR drop take their activity from the bench's workload run
 at 11.765 ns (``+period_ns=11.765``); the bench itself, the gate-level runs of
 the synthesized and final netlists and the mutant runs use the clock that the

@@ -827,9 +827,9 @@ each tap are split into up to three clusters, and each cluster gets a tap
 buffer of its own on the same branch. The trees from these gate taps to the
 gates are shallower than those to free registers. A gate whose registers come
 more than a delay step early against the latest below its tap gets delay
-cells in front of it, and the taps are then balanced as above. Placement
-estimates read the latest roots about 0.16 ns late against the routed design,
-so the balance target is set 0.10 ns below the latest root as estimated.
+cells in front of it, and the taps are then balanced as above. The balance
+target is set 0.10 ns below the latest root as estimated, an allowance for
+skew that saves delay cells.
 
 A spine from west to east with taps along it does not meet the skew limit. A
 tap near the west edge would get the clock about 1.1 ns before one near the
@@ -855,11 +855,12 @@ Sum                                            3.0 ns
 With 5% derate                                 3.15 ns
 =============================================  ========
 
-That leaves about 0.35 ns against the insertion limit. As built in release
-1.2, the routed tree has 1,425 buffers, inverters and delay cells besides the
-gates, an insertion of 3.346 ns and a skew of 0.388 ns at ss (the project's
-clock check). Release 1.2 also holds the insertion at 3.40 ns at most, 100 ps
-under the neighbour's 3.5 ns. The tree is frozen for revision B.
+That leaves about 0.35 ns against the insertion limit. The project's clock
+check times every sink at each corner on the hand-off's parasitics of that
+corner, so ss has maximum wires. On them the routed tree of revision A has an
+insertion of 3.407 ns and a skew of 0.474 ns at ss, and the 85 MHz grade's
+3.456 ns and 0.418 ns. Nominal wires read the slow corner's insertion
+about 0.13 ns short. The tree is frozen for revision B.
 
 Timing budget
 -------------
