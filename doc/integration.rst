@@ -280,6 +280,13 @@ Known limits
 What the top level and a next revision should know, each with the record
 that holds its measurement:
 
+- The input bus's lead bound (interface specification, Requests that meet)
+  is sufficient, not exact: some orders a little past it drain. The block
+  does not flag an order that breaks it, and such an order can stop the bus
+  until a reset (runs/lane_ahead.rst).
+- The model's own tests, the lead bound's check among them, are run by hand
+  (``python3 model/test_model.py``), not by make or CI. The case generator
+  applies the bound's check to every case it writes, in CI too.
 - Every path that touches an SRAM is timed on the kit's typical-only SRAM
   view, so its slack at ss and ff is an estimate.
 - Sign-off's rtl check passes, but 16 of its 41,267 compare points (41,270

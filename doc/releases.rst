@@ -61,6 +61,11 @@ documents only, unless a later release says otherwise.
      - Documents and two comments: a short README, this history, the balance
        trim stated as measured
      - this section; release 1.5's run stands
+   * - 1.6
+     - (below)
+     - The input bus's lead bound and its tests; the clock check on each
+       corner's hand-off parasitics; documents; layouts unchanged
+     - runs/signoff_release_16.rst
 
 Revision A over the releases
 ----------------------------
@@ -209,3 +214,28 @@ had given the same five in 1,030 s. ``make ci`` (``.ci/run`` with an empty
 home folder) passed 11 of 11 steps on a second fresh clone of 7928815 in
 825 s. No sign-off was run for this release. Runs: ``runs/runs.csv``, rows
 ``release_151_comment_all``, ``release_151_all`` and ``release_151_ci``.
+
+Release 1.6
+-----------
+
+A lane could be sent so far ahead of another lane's open group that its chunk
+words held the input bus in front of that group's chunks, and the block
+stopped for good. The interface now bounds that lead, in group starts that a
+controller counts, and the RTL drains every order within the bound at three,
+four and five lanes without a change (runs/lane_ahead.rst). The protocol run
+adds case ``lane_ahead`` at the furthest lead, and ``make lanes-bench`` runs
+it on copies of the bench at three and five lanes, with a five-lane workload
+held to 260 Mpixel/s. The error flag change's bench and generator patches are
+renewed for the new case.
+
+The project's clock check times each corner on the hand-off's parasitics of
+that corner. On the slow corner's maximum wires the five layouts read 3.407 to
+3.456 ns of insertion and 0.418 to 0.474 ns of skew, against the
+specification's 3.5 and 0.6 ns, where nominal wires had read 3.275 to 3.322 ns
+(runs/clock_check_corners.rst). The check's bound is now 3.5 ns.
+
+Documents: the five-lane rate in the specification's Throughput section, and
+the idle flag, the end of an outstanding status request, the output row order,
+ignored payload bits, the reset values of ``out_status`` and ``out_last`` and
+review row DR13 stated exactly. No RTL, constraint or layout script changes,
+so the layouts are release 1.5's.
