@@ -74,3 +74,8 @@ signoff_release_15_85mhz,2026-12-27,1e8e9ed,sign-off,0.190,0.0,0.042,892,0,62786
 release_151_comment_all,2026-12-27,e9afc0c,make all,,,,,,,,fresh clone with an empty build folder: make all 1030 s no make error; five DEFs byte-equal to release 1.5 (balance trim comments only); doc/releases.rst
 release_151_all,2026-12-27,7928815,make all,,,,,,,,release 1.5.1 on a fresh clone with an empty build folder: make all 992 s no make error; five DEFs byte-equal to release 1.5 (A 0004dfd8 B 2ce7a0c8 grade 7ef928c6 A1 232d206c B1 5877b26d); no sign-off run; doc/releases.rst
 release_151_ci,2026-12-27,7928815,make ci,,,,,,,,.ci/run with an empty HOME on a second fresh clone: 11 passed 0 failed, ci finished in 825 s; doc/releases.rst
+lane_ahead_past_bound,2026-12-27,a36e685,bench,,,,,,,,case past_bound (lane 1's tile sets full then chunks of its next group ahead of lane 0's open group) stops the bench's watchdog at 3 4 and 5 lanes (342/615 172/456 words); lane_ahead at the bound passes at 3 4 5 lanes; five-lane workload 270.4 Mpixel/s and 239.7 with 12-bit codes; runs/lane_ahead.rst
+clock_check_rel12_a,2026-12-27,3455ea0 check on c90540e layout,clock check,,,,,,,,release 1.2 revision A rebuilt on a clone: old check (nominal SPEF) 3.346 ns insertion 0.388 skew passed at 3.40; new check (hand-off SPEF per corner) 3.476 ns 0.411 skew failed at 3.40; runs/clock_check_corners.rst
+clock_check_release,2026-12-27,3455ea0,clock check,,,,,,,,hand-off SPEF per corner on release 1.5's layouts (DEFs byte-equal): ss insertion/skew A 3.407/0.474 B 3.407/0.460 grade 3.456/0.418 A1 3.408/0.474 B1 3.408/0.459 all passed at 3.5 and 0.6; runs/clock_check_corners.rst
+release_16_all,2026-12-27,6235f01,make all,,,,,,,,release 1.6 on a fresh clone with an empty build folder: make all 1666 s no make error (machine shared with a sign-off and CI); five DEFs byte-equal to release 1.5 (A 0004dfd8 B 2ce7a0c8 grade 7ef928c6 A1 232d206c B1 5877b26d); doc/releases.rst
+release_16_ci,2026-12-27,6235f01,make ci,,,,,,,,.ci/run with an empty HOME on a second fresh clone: 12 passed 0 failed, ci finished in 1328 s (machine shared with a sign-off and make all); doc/releases.rst
