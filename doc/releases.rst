@@ -62,7 +62,7 @@ documents only, unless a later release says otherwise.
        trim stated as measured
      - this section; release 1.5's run stands
    * - 1.6
-     - (below)
+     - 6235f01
      - The input bus's lead bound and its tests; the clock check on each
        corner's hand-off parasitics; documents; layouts unchanged
      - runs/signoff_release_16.rst
@@ -89,6 +89,7 @@ Release  Cells     Area um2    Power mW   Setup ns   Hold ns
 1.3      48,661    620,763     140.29     +0.676     +0.100
 1.4      48,243    624,660     140.05     +0.623     +0.055
 1.5      48,243    624,660     140.05     +0.623     +0.055
+1.6      48,243    624,660     140.05     +0.623     +0.055
 =======  ========  ==========  =========  =========  =========
 
 Release 1.0 (20115b5)
@@ -215,8 +216,8 @@ home folder) passed 11 of 11 steps on a second fresh clone of 7928815 in
 825 s. No sign-off was run for this release. Runs: ``runs/runs.csv``, rows
 ``release_151_comment_all``, ``release_151_all`` and ``release_151_ci``.
 
-Release 1.6
------------
+Release 1.6 (6235f01)
+---------------------
 
 A lane could be sent so far ahead of another lane's open group that its chunk
 words held the input bus in front of that group's chunks, and the block
@@ -239,3 +240,14 @@ the idle flag, the end of an outstanding status request, the output row order,
 ignored payload bits, the reset values of ``out_status`` and ``out_last`` and
 review row DR13 stated exactly. No RTL, constraint or layout script changes,
 so the layouts are release 1.5's.
+
+Revision A and revision B printed SIGNOFF PASS with ``--release`` (30 and 31
+passed, 5,535 s and 5,110 s), and the 85 MHz grade (30 passed, 4,889 s). Revisions A1 and B1 ran only
+the checks that the new bench case reaches (lock, design, bench, coverage,
+mutants, gate-level simulation), which passed, so their whole sign-off is
+release 1.5's on the same layouts. These sign-offs ran in the development
+checkout on its build, whose inputs are those of 6235f01, not on a fresh
+clone. A fresh clone of 6235f01 ran ``make all`` in 1,666 s with no make
+error and rebuilt the five DEFs byte for byte as release 1.5's, and ``make
+ci`` passed 12 of 12 on a second fresh clone in 1,328 s. Record:
+runs/signoff_release_16.rst.
