@@ -507,27 +507,36 @@ reply reported in between.
 Throughput
 ----------
 
-==============================  ==================================================
+==============================  ====================================================
 Figure                          Value
-==============================  ==================================================
+==============================  ====================================================
 Peak                            4 lanes x 80 MHz = 320 Mpixel/s
 Target, four lanes              300 Mpixel/s sustained (four separations at 75)
-Five lanes                      at least 260 Mpixel/s sustained
+Five lanes, up to 12 bits       at least 235 Mpixel/s sustained, fed in lane turns
 Group overhead                  about 6 cycles in 1030
 Input bus at 12 bits per pixel  4 lanes x 7 words per 32 cycles = 0.875 words/cycle
 Output bus                      0.5 beats per cycle at peak
 Bank writes                     1 word per cycle over four banks
-==============================  ==================================================
+==============================  ====================================================
 
 The bench's sustained workload prints ``FIGURE mpixels_per_s``: the pixels of
 all pixel beats, over the cycles from the first input word accepted to the last
 output beat accepted, at the 12.5 ns period. The 300 Mpixel/s target is the
-four-lane build's. A five-lane build has one tile set per lane, so each lane
-waits after every group until the rotator has read that set. Its bench runs a
-workload of 24 groups per lane, fed in lane turns with every tile in the band
-and ``out_ready`` at 1, and fails below 260 Mpixel/s. It measured 270.4
-Mpixel/s, and 239.7 Mpixel/s with 12-bit codes on every slot
-(runs/lane_ahead.rst).
+four-lane build's.
+
+A five-lane build has one tile set per lane, so each lane waits after every
+group until the rotator has read that set. Its rate also depends on the code
+length, because five lanes at 12 bits per pixel need more input words than the
+bus carries. The five-lane row holds for groups fed in lane turns, at any code
+length up to 12 bits, with every tile in the band and ``out_ready`` at 1. Lane
+turns send one chunk of each lane's open group in turn, with no gaps between
+words. On 24 groups per lane fed so, the five-lane bench measured 270.4 Mpixel/s
+on mixed contone and 239.7 Mpixel/s with 12-bit codes on every slot
+(runs/lane_ahead.rst). The bench runs the mixed contone workload and fails it
+below 260 Mpixel/s, which is a floor for that workload alone. A controller that
+holds each group start until the lane's previous group has left the output bus
+feeds slower than the row assumes, and no run measures that order with 12-bit
+codes.
 
 Reset
 -----
