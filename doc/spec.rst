@@ -522,7 +522,10 @@ Bank writes                     1 word per cycle over four banks
 The bench's sustained workload prints ``FIGURE mpixels_per_s``: the pixels of
 all pixel beats, over the cycles from the first input word accepted to the last
 output beat accepted, at the 12.5 ns period. The 300 Mpixel/s target is the
-four-lane build's.
+four-lane build's. Both the four-lane and the five-lane rows assume chunks of
+the fewest payload words that hold their codes, as the encoder sends them (see
+Chunk). A lane spends one more cycle on each further payload word, since the
+code unpacker drops padding words one per cycle.
 
 A five-lane build has one tile set per lane, so each lane waits after every
 group until the rotator has read that set. Its rate also depends on the code
