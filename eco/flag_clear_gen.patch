@@ -114,7 +114,7 @@
      engine.run([(data, last) for _, last, data in stream.words])
      return engine
  
-@@ -1013,12 +1099,228 @@
+@@ -1068,12 +1154,228 @@
      return stream, engine
  
  
@@ -347,10 +347,10 @@
  
  CASES = [
      ("workload", case_workload),
-@@ -1048,6 +1350,13 @@
-     ("clamp", case_clamp),
+@@ -1104,6 +1406,13 @@
      ("count", case_count),
      ("lane_ahead", case_lane_ahead),
+     ("padding", case_padding),
 +    ("report", case_report),
 +    ("short_chunk", case_short_chunk),
 +    ("error_timing", case_error_timing),
@@ -361,7 +361,7 @@
  ]
  
  # Made only when named: the five-lane workloads, and the order past the bound, whose bench
-@@ -1091,18 +1400,34 @@
+@@ -1147,18 +1456,34 @@
      folder = os.path.join(root, name)
      os.makedirs(folder, exist_ok=True)
  
@@ -400,7 +400,7 @@
      with open(os.path.join(folder, "meta.hex"), "w") as handle:
          handle.write(title + "\n".join("%08x" % value for value in meta) + "\n")
  
-@@ -1112,7 +1437,7 @@
+@@ -1168,7 +1493,7 @@
          "words": len(stream.words),
          "beats": len(beats),
          "pixel_beats": pixel_beats,

@@ -980,6 +980,61 @@ def case_count():
     return stream, engine
 
 
+# PADDING WORDS
+
+def case_padding():
+    """Chunks sent with whole padding words after their codes, up to six payload words.
+
+    The padding is ignored (specification, Chunk), so the groups decode as without it. Each
+    padding word is zeros, ones or random bits, and a lane's next chunk follows at once. The
+    padding goes in through each job's damage map, whose function returns the words sent.
+    """
+    rng = random.Random(9001)
+    pads = []
+    chunks_sent = {}
+
+    def pad(job, state, words):
+        chunk = chunks_sent[job.number] = chunks_sent.get(job.number, -1) + 1
+        if chunk == CHUNKS - 1 and job.number % 2 == 0:
+            extra = [1, 2, 1, 5][job.number // 2]  # the first group's last chunk, the next group behind it
+        else:
+            extra = rng.choice([0, 1, 1, 2, 2, 3, 4, 5])
+        extra = min(extra, 6 - len(words))
+        pads.append((job.number, chunk, len(words), extra))
+        fill = [rng.choice([0, (1 << 64) - 1, rng.getrandbits(64)]) for _ in range(extra)]
+        return words + fill
+
+    stream = Stream()
+    stream.config(1, 8, 2, separations(rng))
+    jobs = {}
+    for lane in range(LANES):
+        contents = [contone_group(rng), flat_group([rng.randrange(256) for _ in range(4)])]
+        if lane % 2:
+            contents.reverse()
+        jobs[lane] = []
+        for number, tiles in enumerate(contents):
+            job = Job(lane, 4 * (lane % 2), lane // 2 if number == 0 else 1 - lane // 2, tiles,
+                      damage={chunk: pad for chunk in range(CHUNKS)})
+            job.number = 2 * lane + number
+            jobs[lane].append(job)
+    stream.press(jobs)
+    engine = run_engine(stream)
+    check_lossless(engine, stream)
+    assert not engine.error
+
+    # Every count of padding words (five only after a chunk of one word), two or more after a
+    # longer chunk, and one and more on the last chunk of a group with the next group behind it
+    counts = {extra for _, _, _, extra in pads}
+    assert counts == {0, 1, 2, 3, 4, 5}, "a count of padding words is missing: %s" % sorted(counts)
+    assert any(length >= 2 and extra >= 2 for _, _, length, extra in pads), "no longer chunk padded twice"
+    last = {extra for number, chunk, _, extra in pads if chunk == CHUNKS - 1 and number % 2 == 0}
+    assert 1 in last and last & {2, 3, 4, 5}, "no first group's last chunk with one and with more padding words"
+    stream.notes = "padding words %d of %d, chunks padded %d" % (
+        sum(extra for _, _, _, extra in pads), sum(length + extra for _, _, length, extra in pads),
+        sum(1 for _, _, _, extra in pads if extra))
+    return stream, engine
+
+
 # FIVE LANES
 
 def five_lane_workload(rng, content):
@@ -1048,6 +1103,7 @@ CASES = [
     ("clamp", case_clamp),
     ("count", case_count),
     ("lane_ahead", case_lane_ahead),
+    ("padding", case_padding),
 ]
 
 # Made only when named: the five-lane workloads, and the order past the bound, whose bench
