@@ -11,7 +11,7 @@ space := $(empty) $(empty)
 comma := ,
 
 .DEFAULT_GOAL := all
-.PHONY: all lint bench lanes-bench kit synth lanes equivalence ci ci-signoff ci-equivalence ci-early signoff FORCE
+.PHONY: all lint bench bench-more lanes-bench kit synth lanes equivalence ci ci-signoff ci-equivalence ci-early signoff FORCE
 FORCE:
 
 # DESIGN
@@ -126,6 +126,19 @@ $(BENCH_DIR)/.stamp: FORCE
 		--period-ns $(BENCH_PERIOD_NS) --logs $(BENCH_DIR)/logs && \
 	$(STAMP) write $@ $(BENCH_INPUTS)
 
+# Runs beside sign-off's list, on the bench that make bench builds: tb/runs.txt is locked with the
+# limits and takes at most 12 runs, so cases added after it run from tb/runs_more.txt.
+BENCH_MORE_DIR := $(BUILD)/bench_more
+BENCH_MORE_INPUTS := $(BENCH_INPUTS) tb/runs_more.txt
+
+bench-more: $(BENCH_MORE_DIR)/.stamp
+$(BENCH_MORE_DIR)/.stamp: $(BENCH_DIR)/.stamp FORCE
+	@$(call stale,$@ $(BENCH_MORE_INPUTS)); \
+	rm -rf $(BENCH_MORE_DIR) && mkdir -p $(BENCH_MORE_DIR) && \
+	python3 scripts/run_bench.py --binary $(BENCH_DIR)/obj/bench --runs tb/runs_more.txt \
+		--period-ns $(BENCH_PERIOD_NS) --logs $(BENCH_MORE_DIR)/logs && \
+	$(STAMP) write $@ $(BENCH_MORE_INPUTS)
+
 # The bench at LANES 3 and 5: a copy with the lane count, the instance's parameter and the
 # throughput floor put in, run from a folder of its own that holds the cases made for that count,
 # since the bench reads tests/cases under the folder it runs in. The two lane counts build at
@@ -210,7 +223,7 @@ $(EQUIV_STAMP): $(SYNTH_DIR)/.stamp FORCE
 # CONTINUOUS INTEGRATION
 CI_DIR := $(BUILD)/signoff
 CI_CHECKS := lock,design,bench,mutants,coverage
-CI_STEPS := ci-signoff lanes-bench place-global ci-equivalence ci-early check-floorplan scan-sim reset-xcheck ci-grade-lock ci-grade-early \
+CI_STEPS := ci-signoff bench-more lanes-bench place-global ci-equivalence ci-early check-floorplan scan-sim reset-xcheck ci-grade-lock ci-grade-early \
     ci-flag ci-flag-lock
 
 ci-signoff:
@@ -249,7 +262,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 # SIGN-OFF
-all: lint bench lanes-bench synth $(LAYOUT_FINAL) equivalence revb revb-equivalence grade grade-equivalence flag-bench flag
+all: lint bench bench-more lanes-bench synth $(LAYOUT_FINAL) equivalence revb revb-equivalence grade grade-equivalence flag-bench flag
 
 # Both revisions, the 85 MHz grade and revisions A1 and B1 are signed off, each followed by the project's own checks,
 # and every step runs even when another fails.
