@@ -308,6 +308,11 @@ that holds its measurement:
   write during reset that is always overwritten, two terms of ``busy`` that
   others already hold, and one cycle of order-queue latency. The
   specification defines no output that shows them (runs/eco_metal_fix.rst).
+- No bench case has payload words after a code error in its chunk, so the
+  code unpacker's drop of those words is not exercised: a copy whose unpacker
+  never drops them passes all 14 runs of the bench's two lists
+  (runs/padding_case.rst).
+  Padding words after the 32nd code are exercised by case ``padding``.
 - The scan chains are ordered along the die, not by clock branch. Most hold
   buffers sit on scan links out of clock-gated registers, which the repair
   pads with about ten ``clkbuf_1`` each at ff (runs/spare_cells.rst).
