@@ -106,3 +106,12 @@ The patched copy's generator (``eco/flag_clear_gen.patch``, renewed for the
 new table line) writes ``padding`` and every other case of the copy byte for
 byte as committed (35 cases), and the patched model's tests pass (24 of 24).
 The patched bench's run list is unchanged.
+
+CI
+--
+
+``.ci/run`` with an empty HOME on a fresh clone of 3bf9e32: 13 steps passed,
+0 failed, in 858 s (run padding_ci in ``runs/runs.csv``). Sign-off's lock,
+design, bench, mutants and coverage checks passed on the released and the
+patched RTL, with the same four survivors as before, since the locked run
+list is unchanged.

@@ -79,3 +79,5 @@ clock_check_rel12_a,2026-12-27,3455ea0 check on c90540e layout,clock check,,,,,,
 clock_check_release,2026-12-27,3455ea0,clock check,,,,,,,,hand-off SPEF per corner on release 1.5's layouts (DEFs byte-equal): ss insertion/skew A 3.407/0.474 B 3.407/0.460 grade 3.456/0.418 A1 3.408/0.474 B1 3.408/0.459 all passed at 3.5 and 0.6; runs/clock_check_corners.rst
 release_16_all,2026-12-27,6235f01,make all,,,,,,,,release 1.6 on a fresh clone with an empty build folder: make all 1666 s no make error (machine shared with a sign-off and CI); five DEFs byte-equal to release 1.5 (A 0004dfd8 B 2ce7a0c8 grade 7ef928c6 A1 232d206c B1 5877b26d); doc/releases.rst
 release_16_ci,2026-12-27,6235f01,make ci,,,,,,,,.ci/run with an empty HOME on a second fresh clone: 12 passed 0 failed, ci finished in 1328 s (machine shared with a sign-off and make all); doc/releases.rst
+padding_fault,2026-12-28,da5d669 with code_unpacker.sv line 122 at word_last[1],make bench-more,,,,,,,,tb/runs.txt 12 of 12 passed and tb/runs_more.txt 0 of 2 (flag_error set by a case that expects none at edges 71 and 68); probe with no drop after a code error passed 12 of 12 and 2 of 2; runs/padding_case.rst
+padding_ci,2026-12-28,3bf9e32,make ci,,,,,,,,.ci/run with an empty HOME on a fresh clone: 13 passed 0 failed (bench-more 2 of 2; sign-off lock design bench mutants coverage passed; A1 the same); ci finished in 858 s on an otherwise idle machine; runs/padding_case.rst
